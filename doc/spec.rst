@@ -1,0 +1,360 @@
+Linnet-TXS specification
+========================
+
+Linnet-TXS picks the AV1 transform type with the lowest rate-distortion cost
+for one square luma transform block (4x4, 8x8 or 16x16). The forward
+transform sends a descriptor and the coefficients of up to eight candidate
+types. We store them in one of two coefficient banks, quantize and cost each
+candidate in four lanes at one coefficient per lane per cycle, form each
+candidate's RD cost in one decision pipeline and send the winner as one
+128-bit record. Everything runs on ``core_clk`` at 1.0 GHz except the
+register port, which runs on ``cfg_clk`` at 250 MHz.
+
+Port, descriptor, record and register layouts are in the interface
+specification (doc/interface.rst). This page gives the arithmetic, the
+scans and contexts, the cost model, the micro-architecture and the clocking.
+The C model in ``model/`` implements the arithmetic of this page and is the
+reference for every record.
+
+Arithmetic
+----------
+
+Each candidate is processed coefficient by coefficient. For a coefficient
+``c`` (signed 16 bits) with the block's ``quant``, ``round`` and ``dequant``
+(unsigned 16 bits each):
+
+.. code-block:: text
+
+   a     = |c|                                  (0 to 32768)
+   level = min(((a + round) * quant) >> 16, 32767)
+   dq    = min(level * dequant, 32767)
+   e     = a - dq                               (signed, -32767 to 32768)
+   D    += e * e
+
+``level`` can be nonzero for ``c = 0`` when ``round * quant`` is at least
+65536. The sign of a coefficient is 1 when ``c < 0``. A nonzero level of a
+zero coefficient is coded with sign 0.
+
+The level map stores ``min(level, 15)``. The neighbor sums below read it.
+
+Scans
+-----
+
+Positions are ``(r, c)`` with row ``r`` and column ``c`` in ``0 .. N-1``,
+where ``N`` is 4, 8 or 16. The scan index runs from 0 (DC) to ``N*N - 1``.
+The transform type (AV1 numbering, 0 to 15) selects a class and a scan:
+
+=============================================  ==========  =================
+Types                                          Class       Scan
+=============================================  ==========  =================
+0 to 9 (``DCT_DCT`` to ``IDTX``)               2D          zig-zag
+10, 12, 14 (``V_DCT``, ``V_ADST``,             vertical    row by row
+``V_FLIPADST``)
+11, 13, 15 (``H_DCT``, ``H_ADST``,             horizontal  column by column
+``H_FLIPADST``)
+=============================================  ==========  =================
+
+The zig-zag scan orders positions by diagonal ``d = r + c``. Within an odd
+diagonal the row increases and within an even diagonal it decreases. For 4x4
+this gives 0, 1, 4, 8, 5, 2, 3, 6, 9, 12, 13, 10, 7, 11, 14, 15 as
+``r*4 + c``. The row-by-row scan is raster order (``index = r*N + c``) and
+the column-by-column scan is its transpose (``index = c*N + r``).
+
+Coefficients arrive, and are stored, in scan order. Lanes walk each candidate
+in reverse scan order, from index ``N*N - 1`` down to 0.
+
+Contexts
+--------
+
+Every neighbor named here comes later in scan order than the position that
+reads it, so in the reverse walk it has already been processed. Neighbors
+outside the block read as level 0. ``m(p)`` is the stored level of
+position ``p`` (at most 15).
+
+Base-level context (positions below the end of block). The five neighbors
+depend on the class:
+
+==========  =================================================
+Class       Neighbors as (row, column) offsets
+==========  =================================================
+2D          (0,1), (1,0), (1,1), (0,2), (2,0)
+horizontal  (0,1), (1,0), (0,2), (0,3), (0,4)
+vertical    (0,1), (1,0), (2,0), (3,0), (4,0)
+==========  =================================================
+
+.. code-block:: text
+
+   s   = sum of min(m, 3) over the five neighbors
+   mag = min((s + 1) >> 1, 4)
+   2D:          ctx = 0 at DC, else mag + (1 if r+c < 2, 6 if r+c < 4, else 21)
+   horizontal:  ctx = mag + 26 + 5 * min(c, 2)
+   vertical:    ctx = mag + 26 + 5 * min(r, 2)
+
+The context is 0 to 40, so a size needs 42 words of the base-cost table
+with word 41 unused.
+
+Range context (every position whose level is 3 or more, the end-of-block
+position included). Three neighbors:
+
+==========  ==========================
+Class       Neighbors
+==========  ==========================
+2D          (0,1), (1,0), (1,1)
+horizontal  (0,1), (1,0), (0,2)
+vertical    (0,1), (1,0), (2,0)
+==========  ==========================
+
+.. code-block:: text
+
+   mag = min((sum of m over the three neighbors + 1) >> 1, 6)
+   ctx = mag                     at DC
+   ctx = mag + 7                 2D: r < 2 and c < 2;  horizontal: c = 0;  vertical: r = 0
+   ctx = mag + 14                otherwise
+
+The range context is 0 to 20.
+
+End-of-block context. The end of block ``eob`` is one more than the scan
+index of the last nonzero level, or 0 when every level is 0. With
+``i = eob - 1``:
+
+.. code-block:: text
+
+   eob_ctx = 0 if i = 0,  1 if i <= N*N/8,  2 if i <= N*N/4,  else 3
+
+``eob_pt`` groups the end of block: 1 for ``eob = 1``, 2 for 2, and
+``k + 2`` for ``2^k < eob <= 2^(k+1)``. A group ``eob_pt >= 3`` carries
+``eob_pt - 2`` extra bits. A 4x4 block has groups 1 to 5, 8x8 1 to 7 and
+16x16 1 to 9.
+
+Costs
+-----
+
+All costs are 13-bit unsigned values in units of 1/512 bit, loaded by
+firmware from the frame's adapted CDFs. The size index ``s`` is 0 for 4x4,
+1 for 8x8 and 2 for 16x16.
+
+==================  ===================================  ======================
+Table               Index                                Held in
+==================  ===================================  ======================
+base                ``[s][ctx 0..41][level 0..3]``       lane base-cost SRAM
+range               ``[s][ctx 0..20][symbol 0..3]``      lane range-cost SRAM
+end of block        ``[s][eob_pt 1..9]``                 decision flops
+base at EOB         ``[s][eob_ctx 0..3][level 1..3]``    decision flops
+skip                ``[s][skip_ctx 0..12][0..1]``        decision flops
+DC sign             ``[dc_ctx 0..2][sign 0..1]``         decision flops
+type                per candidate, from the descriptor   decision pipeline
+==================  ===================================  ======================
+
+The rate of a coefficient with level ``L`` at scan index ``i``:
+
+.. code-block:: text
+
+   base   = base[s][ctx][min(L, 3)]             for i < eob - 1
+   range  = q * range[s][rctx][3] + (k < 12 ? range[s][rctx][k - 3q] : 0)
+            with k = min(L - 3, 12), q = min(k / 3, 4)      for L >= 3
+   golomb = (2 * n - 1) * 512, n = bit length of (L - 14)   for L >= 15
+   sign   = 512                                  for L > 0 and i > 0
+
+The lane adds these over the positions ``i <= eob - 1`` (the base term only
+below ``eob - 1``). Positions at and above ``eob`` add distortion and no
+rate. The decision unit completes the rate:
+
+.. code-block:: text
+
+   eob = 0:  R = skip[s][skip_ctx][1]
+   eob > 0:  R = skip[s][skip_ctx][0] + type_cost + eob_cost[s][eob_pt]
+                 + 512 * max(eob_pt - 2, 0)
+                 + base_eob[s][eob_ctx][min(L_eob, 3)]
+                 + (L_dc > 0 ? dc_sign[dc_ctx][sign_dc] : 0)
+                 + lane rate
+
+``L_eob`` is the level at scan index ``eob - 1`` and ``L_dc`` the level at
+index 0. The RD cost is
+
+.. code-block:: text
+
+   cost = ((R * lambda + 256) >> 9) + 128 * D
+
+The winner is the candidate with the lowest cost. On equal cost the lower
+candidate index wins.
+
+Bounds. A coefficient adds at most 8191 + 4 * 8191 + 29 * 512 + 8191 =
+63,994 to the rate, so 256 coefficients with the end-of-block, skip and type
+terms stay below 16,410,700 < 2^24. ``e * e`` is at most 2^30, so D over
+256 coefficients is below 2^38 < 2^39. ``R * lambda`` is below 2^40, and the
+cost is below 2^31 + 2^45 < 2^48. No field of the record can overflow.
+
+Where we differ from AV1
+------------------------
+
+* The first extra bit of the end-of-block group is costed at 512 like the
+  others, not from its own CDF.
+* Only square sizes up to 16x16 and the luma plane are supported, so there
+  is one table set for each of three sizes.
+* The scans are defined above by rule. The bitstream specification's tables
+  were not available on this machine, so the match of the 8x8 and 16x16
+  zig-zag direction against them has not been checked.
+* Distortion is the plain sum of squared differences of transform
+  coefficients, with no shift for the transform's scaling.
+
+Data flow
+---------
+
+Ingress. The first beat after reset, and every beat after a block's last
+coefficient beat, is descriptor beat 0. The ingress keeps one descriptor
+copy for each bank, pairs coefficient beats into 128-bit bank words and
+writes word ``candidate * 32 + index / 8`` of the free bank every second
+cycle. A block is complete after its last coefficient beat. The ingress takes
+a block's descriptor only when that bank's descriptor copy has been consumed,
+and a coefficient word only when that bank is not being read. Otherwise
+``coef_ready`` is low.
+
+Passes. A pass reads one complete block from its bank. Lane ``k`` walks
+candidate ``r * 4 + k`` in round ``r``. Lane ``k`` owns the bank read slot in
+cycles with ``cycle mod 4 = k`` and reads the half word (four coefficients)
+that it needs next, from the last half word of its candidate to the first.
+A 16x16 candidate is 64 half words, so one round takes 256 cycles and eight
+candidates take 512. The next pass starts at the next lane-0 slot after both
+of these hold: the previous pass has issued its last read, and the next
+block is complete in the other bank. The swap therefore costs at most three
+cycles, and eight 16x16 candidates take 516 cycles a block, set by the port
+(4 + 512 beats).
+
+Broadcast. At a pass start the read sequencer registers the pass's size,
+quant, round and dequant on a parameter bus that holds them for the whole
+pass, and sends ``pass_start``. Each lane registers the bus at
+``pass_start``, and each lane stage takes the value that came with its
+candidate's first coefficient, so passes run back to back without a gap.
+
+Lanes. A lane takes a half word every four cycles and feeds its four
+coefficients through one pipeline, highest scan index first. It keeps the
+levels of the candidate's last five lines (diagonals, rows or columns by
+class) in line buffers that hold exactly the neighbors named above, and it
+sends its result (lane rate, D, eob, ``min(L_eob, 3)``, DC level nonzero and
+DC sign) from flops once the candidate's DC coefficient is summed.
+
+Decision. Lane results arrive one per cycle in candidate order, since lane
+``k``'s reads sit in slot ``k``. At a pass start the block's lambda, types,
+type costs, skip and DC sign contexts, size and count enter a four-entry
+parameter queue. At the decision input each candidate result takes its own
+copy of the block's parameters, and the entry is freed with the block's last
+candidate. One pipeline completes R, multiplies by lambda in two stages,
+forms the cost, compares against the block's best so far (strictly less
+than) and writes the record register.
+
+Output queue and stall. The record queue holds four records. A pass may
+start only while the records queued plus the blocks in flight (started, no
+record yet) are fewer than four. ``stall`` is this condition, registered,
+and it holds back only the start of a pass. A pass that has started always
+runs to its end, so no bank read, cost-memory read or lane register is ever
+frozen. With ``dec_ready`` held high at most three blocks are in flight, so
+the stall never costs throughput. This replaces the plan's stall that froze
+every register at its own depth: the queue needs one slot more, and the
+hazard of a frozen read disappears.
+
+Latency
+-------
+
+Cycle numbers count from the bank read of a half word (cycle 0).
+
+======  =============================================================
+Cycle   Stage
+======  =============================================================
+0       bank samples the address
+1       crossbar register (bank and half select)
+2       lane input register, four coefficients
+3+j     coefficient j (0 to 3): abs, + round, quant multiply, first half
+4+j     product >> 16, clamp: level, written to the line buffer
+5+j     neighbor sums, contexts, cost SRAM addresses; dequant multiply, first half
+6+j     cost SRAM read, data registered in the wrapper; dequant second half, clamp
+7+j     level select, rate terms; error, square first half
+8+j     rate sum; square second half
+9+j     distortion sum
+======  =============================================================
+
+The last coefficient of a half word is in both sums at cycle 12, against the
+limit of 13. A block's record then takes the lane result flops (13), the
+decision input (14), R complete (15), R x lambda (16, 17), the cost (18),
+the compare (19) and the record register (20), against the limit of 21.
+
+Memories
+--------
+
+=====================  ==========================  =====  ===========================================
+Wrapper                Macro                       Count  Organization
+=====================  ==========================  =====  ===========================================
+``txs_sram_256x128``   ``fakeram_256x128``         2      bank word: 8 scan positions of one candidate
+``txs_sram_128x64``    ``fakeram7_128x64``         1/lane base costs, word ``s*42 + ctx``
+``txs_rf_64x64``       ``fakeregfile_64x64``       1/lane range costs, word ``s*21 + ctx``
+=====================  ==========================  =====  ===========================================
+
+A cost word holds four costs, cost ``j`` in bits ``16j + 12 .. 16j``. The
+cost-memory wrappers register their read data in the cycle after the read
+and hold it until the next read. The bank wrapper passes the macro's output
+through, because the crossbar register loads the selected half word in the
+cycle after each bank read and is its capture register. The simulation models overwrite a written word, and
+drive X on the read output after a cycle with chip enable low, as the kit's
+do. The kit gives these macros a typical timing view only, so their timing is
+an estimate.
+
+Clocks and resets
+-----------------
+
+``cfg_clk`` clocks the register port and the ``cfg_clk`` half of the bridge.
+Everything else is on ``core_clk``. The bridge is a four-phase level
+handshake: the request level and the acknowledge level each cross through a
+two-flop synchronizer, and address, write data and read data are held
+stable in flops without reset behind them.
+
+Each reset enters through ``txs_reset_sync``: two non-scan flops
+(``DFFASRHQNx1``) that set asynchronously and release on the clock, followed
+by two ordinary flops on the same clock. The output of the last flop is the
+domain's reset. It asserts two to three cycles after the pin falls and
+releases two to three cycles after it rises, on a clock edge, so every flop
+of the domain and every handshake output (``coef_ready``, ``dec_valid``,
+``cfg_ack``) sees one clean edge. A port accepts nothing while its domain's
+reset is asserted.
+
+================  ==========================================  ===========
+Reset             What it clears                              Minimum low
+================  ==========================================  ===========
+``core_rst_n``    ingress, passes, lanes, decision pipeline,  32 ns
+                  record queue, CTRL, STATUS, TABLE_PTR
+``cfg_rst_n``     register port, PORT_STATUS, bridge          32 ns
+                  request
+================  ==========================================  ===========
+
+Both lengths are eight ``cfg_clk`` cycles. For the core reset that covers
+its own assertion (3 ns), the core-in-reset flag crossing to ``cfg_clk``
+(12 ns), the port ending an outstanding access and dropping its request
+(4 ns) and margin, so the core sees the request low before it leaves reset.
+For the register-port reset it covers the assertion (12 ns), the core seeing
+the request fall (3 ns), the core finishing an access already under way
+(8 ns) and its acknowledge falling, so the port sees the acknowledge low when
+it leaves reset.
+
+A core reset alone. Blocks and records in flight are lost, and the engine
+comes back disabled (``CTRL.ENABLE = 0``). The cost memories and cost
+registers keep their contents, because they have no reset. The register
+port answers every core access with ``cfg_ack`` and no effect while the core
+is in reset, sets ``PORT_STATUS.REFUSED``, and ends an access already
+outstanding the same way. The access may have taken effect in the core
+before the reset, so firmware repeats it.
+
+A register-port reset alone. The core keeps running. An access that the
+core side has already seen completes in the core and its acknowledge is
+dropped. After the reset the port serves a request only if it saw
+``cfg_req`` low while its reset was asserted, or later. The host holds
+``cfg_req`` low while ``cfg_rst_n`` is low, so a request raised in the first
+cycle after the reset ends is served once the port leaves reset, and an
+access cut by the reset is never repeated.
+
+Scan
+----
+
+Eight chains of scan flops (``SDFHx1``) are stitched by location after
+global placement and balanced within 10%. Each lane carries two chain
+segments, and each top chain passes through one lane segment. The reset
+synchronizers' first two flops stay out of the chains. In ``shift`` both
+clocks run at 10 ns and ``scan_en`` is 1. Clock gates take ``scan_en`` as
+their test enable.
