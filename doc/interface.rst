@@ -58,7 +58,7 @@ Beat    Bits       Field         Meaning
 1       15:0       LAMBDA        RD multiplier
 1       47:16      TYPE          candidate ``k``'s AV1 transform type in bits ``16 + 4k + 3 .. 16 + 4k``
 1       63:48      reserved
-2       63:0       TYPE_COST     candidate ``k`` (0 to 3) in bits ``16k + 12 .. 16k``
+2       63:0       TYPE_COST     candidate ``k`` (0 to 3) in bits ``16k + 12 .. 16k``, bits ``16k + 15 .. 16k + 13`` ignored
 3       63:0       TYPE_COST     candidate ``k`` (4 to 7) in bits ``16(k-4) + 12 .. 16(k-4)``
 ======  =========  ============  ==============================================
 
@@ -129,7 +129,8 @@ Address        Name         Dom.  Contents
 0x1E0 + i      DC_SIGN      core  ``dc_sign[ctx][sign]`` at ``i = 2ctx + sign``
 =============  ===========  ====  ===============================================================
 
-Cost registers read back bits 12:0 and 0 above. Addresses inside these
+A cost-register write keeps bits 12:0 of the data, and a read returns them
+with 0 above. Addresses inside these
 ranges that name no cost (for example 0x105) are unmapped.
 
 BUSY is 1 while a block is anywhere past the ingress (a pass started or due,
@@ -149,7 +150,8 @@ The window addresses 32-bit halves of the 64-bit cost words: word
 ``POINTER >> 1``, low half when ``POINTER[0]`` is 0. The range table uses
 words 0 to 63, so ``POINTER[7]`` is ignored there.
 
-* A write with ``POINTER[0] = 0`` keeps the data in a staging register. A
+* A write with ``POINTER[0] = 0`` keeps the data in a staging register,
+  which a core reset clears and a TABLE_PTR write leaves alone. A
   write with ``POINTER[0] = 1`` writes the staging register and the data as
   one 64-bit word into that table in every lane at once.
 * A read returns the addressed half of the word from the lane that ``LANE``

@@ -181,7 +181,8 @@ candidate index wins.
 Bounds. A coefficient adds at most 8191 + 4 * 8191 + 29 * 512 + 8191 =
 63,994 to the rate, so 256 coefficients with the end-of-block, skip and type
 terms stay below 16,410,700 < 2^24. ``e * e`` is at most 2^30, so D over
-256 coefficients is below 2^38 < 2^39. ``R * lambda`` is below 2^40, and the
+256 coefficients is at most 2^38 < 2^39 (every coefficient -32768 with a
+dequantized value of 0 reaches it). ``R * lambda`` is below 2^40, and the
 cost is below 2^31 + 2^45 < 2^48. No field of the record can overflow.
 
 Where we differ from AV1
@@ -288,7 +289,8 @@ Wrapper                Macro                       Count  Organization
 ``txs_rf_64x64``       ``fakeregfile_64x64``       1/lane range costs, word ``s*21 + ctx``
 =====================  ==========================  =====  ===========================================
 
-A cost word holds four costs, cost ``j`` in bits ``16j + 12 .. 16j``. The
+A cost word holds four costs, cost ``j`` in bits ``16j + 12 .. 16j``, and
+bits ``16j + 15 .. 16j + 13`` are ignored. The
 cost-memory wrappers register their read data in the cycle after the read
 and hold it until the next read. The bank wrapper passes the macro's output
 through, because the crossbar register loads the selected half word in the
