@@ -131,7 +131,7 @@ Address        Name         Dom.  Contents
 
 A cost-register write keeps bits 12:0 of the data, and a read returns them
 with 0 above. Addresses inside these
-ranges that name no cost (for example 0x105) are unmapped.
+ranges that name no cost (for example 0x109) are unmapped.
 
 BUSY is 1 while a block is anywhere past the ingress (a pass started or due,
 a result in the decision pipeline, or a record queued) and while the ingress
@@ -155,12 +155,12 @@ words 0 to 63, so ``POINTER[7]`` is ignored there.
   write with ``POINTER[0] = 1`` writes the staging register and the data as
   one 64-bit word into that table in every lane at once.
 * A read returns the addressed half of the word from the lane that ``LANE``
-  selects.
+  selects, or 0 when ``LANE`` names no lane.
 * Every window access, read or write, then adds 1 to ``POINTER`` (modulo
   256).
 
 While the engine is running a window access or a cost-register write has no
-effect, leaves ``POINTER`` unchanged, reads 0 and sets ``STATUS.TABLE_ERR``.
+effect (cost registers can still be read), leaves ``POINTER`` unchanged, reads 0 and sets ``STATUS.TABLE_ERR``.
 Writes to CTRL, STATUS and TABLE_PTR are always taken.
 
 Requests that meet

@@ -311,11 +311,13 @@ stable in flops without reset behind them.
 Each reset enters through ``txs_reset_sync``: two non-scan flops
 (``DFFASRHQNx1``) that set asynchronously and release on the clock, followed
 by two ordinary flops on the same clock. The output of the last flop is the
-domain's reset. It asserts two to three cycles after the pin falls and
-releases two to three cycles after it rises, on a clock edge, so every flop
-of the domain and every handshake output (``coef_ready``, ``dec_valid``,
-``cfg_ack``) sees one clean edge. A port accepts nothing while its domain's
-reset is asserted.
+domain's reset. It asserts at the second clock edge after the pin falls and
+releases at the fourth edge after the pin rises, so every flop of the domain
+sees one clean edge. The handshake outputs (``coef_ready``, ``dec_valid``,
+``cfg_ack``) are flops cleared from the third flop's output, so they fall at
+the same edge as the domain's reset asserts and no transfer is accepted in
+the cycle that the domain enters reset. A port accepts nothing while its
+domain's reset is asserted.
 
 ================  ==========================================  ===========
 Reset             What it clears                              Minimum low

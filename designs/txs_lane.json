@@ -1,0 +1,86 @@
+{
+ "top": "txs_lane",
+ "files": [
+  "rtl/txs_sram_128x64.sv",
+  "rtl/txs_rf_64x64.sv",
+  "rtl/txs_lane_walk.sv",
+  "rtl/txs_lane_quant.sv",
+  "rtl/txs_lane_context.sv",
+  "rtl/txs_lane_rate.sv",
+  "rtl/txs_lane_dist.sv",
+  "rtl/txs_lane.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  }
+ ],
+ "reset": {
+  "port": "lane_rst",
+  "active": "high",
+  "sync": true
+ },
+ "bench": {
+  "top": "linnet_txs_tb",
+  "files": [
+   "rtl/txs_sync.sv",
+   "rtl/txs_reset_sync.sv",
+   "rtl/txs_clock_gate.sv",
+   "rtl/txs_sram_256x128.sv",
+   "rtl/txs_regport.sv",
+   "rtl/txs_bridge_core.sv",
+   "rtl/txs_regfile.sv",
+   "rtl/txs_ingress.sv",
+   "rtl/txs_read_seq.sv",
+   "rtl/txs_decision_costs.sv",
+   "rtl/txs_decision.sv",
+   "rtl/linnet_txs.sv",
+   "tb/txs_ref_pkg.sv",
+   "tb/linnet_txs_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.gen_lane[0].u_lane",
+  "plusargs": [
+   "+test=workload",
+   "+test=mixed",
+   "+test=stall",
+   "+test=tables",
+   "+test=extremes",
+   "+test=reset_alone",
+   "+test=cross_reset",
+   "+test=reset_min",
+   "+test=case +case=mixed",
+   "+test=case +case=sustained",
+   "+test=case +case=extremes",
+   "+test=case +case=worked"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/txs_model.c",
+ "macros": [
+  "fakeram7_128x64",
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/txs_lane/config.mk",
+  "sdc": [
+   "constraints/txs_lane_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
