@@ -273,6 +273,8 @@ module txs_decision #(
   logic [38:0] dist_in_q;
   logic [15:0] lambda_in_q;
   logic [23:0] rate_in_q;
+  logic [13:0] fixed_in_q;
+  logic [12:0] dc_in_q;
   logic [12:0] skip_in_q;
   logic [12:0] eob_cost_in_q;
   logic [12:0] base_eob_in_q;
@@ -308,7 +310,9 @@ module txs_decision #(
     eob_cost_in_q  <= eob_cost;
     base_eob_in_q  <= base_eob_cost;
     extra_in_q     <= (eob_group == 4'd0) ? 4'd0 : eob_group - 4'd1;
-    rate_in_q      <= result_rate + 24'(head_type_cost) + 24'(head_skip_coded_q) + 24'(dc_cost);
+    rate_in_q      <= result_rate;
+    fixed_in_q     <= 14'(head_type_cost) + 14'(head_skip_coded_q);
+    dc_in_q        <= dc_cost;
   end
 
   // Rate complete (cycle 15)
@@ -341,7 +345,7 @@ module txs_decision #(
     if (eob_zero_in_q)
       rate_q <= 24'(skip_in_q);
     else
-      rate_q <= rate_in_q + 24'(eob_cost_in_q) + 24'(base_eob_in_q) + {11'd0, extra_in_q, 9'd0};
+      rate_q <= rate_in_q + 24'(fixed_in_q) + 24'(dc_in_q) + 24'(eob_cost_in_q) + 24'(base_eob_in_q) + {11'd0, extra_in_q, 9'd0};
   end
 
   // R x lambda, four partial products (cycle 16)
