@@ -30,7 +30,7 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "txs_lane"
 lef = "build/flow/txs_lane/views/txs_lane.lef"
 gds = "build/flow/txs_lane/results/asap7/txs_lane/base/6_final.gds"
-lib = { slow = "build/flow/txs_lane/views/txs_lane_slow.lib", fast = "build/flow/txs_lane/views/txs_lane_fast.lib", typical = "build/flow/txs_lane/views/txs_lane_typical.lib" }
+lib = { slow = "build/flow/txs_lane/views/txs_lane_slow.lib", fast = "build/flow/txs_lane/views/txs_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,99 @@
+# Linnet-TXS build on the installed ORFS (asap7)
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build/flow
+NUM_CORES ?= 4
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's
+# command line. DFFHQx4 is the only flop with Q, and it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LANE_WORK := $(BUILD)/txs_lane
+TOP_WORK := $(BUILD)/linnet_txs
+LANE_RESULTS := $(LANE_WORK)/results/asap7/txs_lane/base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/linnet_txs/base
+LANE_VIEWS := $(LANE_WORK)/views
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+openroad_batch = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-report lane-image
+.PHONY: top-synth top-floorplan top-place top-report top-image
+.PHONY: check-floorplan place clean-flow
+
+# Lane partition
+
+# Synthesis, then scan flops swapped in on the netlist
+lane-synth:
+	$(call orfs,txs_lane) $(LANE_RESULTS)/1_2_yosys.v
+	$(call orfs,txs_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_netlist.tcl RUN_LOG_NAME_STEM=1_2_scan
+	$(call orfs,txs_lane) synth
+
+lane-floorplan: lane-synth
+	$(call orfs,txs_lane) floorplan
+
+lane-place: lane-floorplan
+	$(call orfs,txs_lane) place
+
+# One session for each corner, because a session with both loaded gives
+# the fast view the slow clock-to-output.
+lane-views: $(LANE_VIEWS)/txs_lane_slow.lib $(LANE_VIEWS)/txs_lane_fast.lib
+
+$(LANE_VIEWS)/txs_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/common/lane_views.tcl
+	mkdir -p $(LANE_VIEWS)
+	LANE_DB=$< LANE_VIEWS=$(LANE_VIEWS) VIEW_CORNER=$* \
+	$(call orfs,txs_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/lane_views.tcl \
+		RUN_LOG_NAME_STEM=views_$*
+
+$(LANE_RESULTS)/3_place.odb:
+	$(MAKE) lane-place
+
+# Placed timing, cell mix and utilization, and a picture
+lane-report:
+	$(call orfs,txs_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl \
+		RUN_LOG_NAME_STEM=place_report
+
+lane-image:
+	$(call orfs,txs_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl \
+		RUN_LOG_NAME_STEM=image IMAGE_DB=$(LANE_RESULTS)/3_place.odb \
+		IMAGE_FILE=$(BUILD)/txs_lane_place.png IMAGE_WIDTH=240
+
+# Top level
+
+# The lane is read from its views in build/flow/txs_lane/views.
+top-synth: lane-views
+	$(call orfs,linnet_txs) $(TOP_RESULTS)/1_2_yosys.v
+	$(call orfs,linnet_txs) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_netlist.tcl RUN_LOG_NAME_STEM=1_2_scan
+	$(call orfs,linnet_txs) synth
+
+top-floorplan: top-synth
+	$(call orfs,linnet_txs) floorplan
+
+top-place: top-floorplan
+	$(call orfs,linnet_txs) place
+
+top-report:
+	$(call orfs,linnet_txs) run RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl \
+		RUN_LOG_NAME_STEM=place_report
+
+top-image:
+	$(call orfs,linnet_txs) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl \
+		RUN_LOG_NAME_STEM=image IMAGE_DB=$(TOP_RESULTS)/3_place.odb \
+		IMAGE_FILE=$(BUILD)/linnet_txs_place.png IMAGE_WIDTH=1400
+
+place: lane-place top-place
+
+# Floorplan and scan targets on the placed databases
+check-floorplan:
+	CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_CONFIG=flow/txs_lane/config.mk \
+		$(openroad_batch) scripts/check_floorplan.tcl
+	CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/linnet_txs/config.mk \
+		$(openroad_batch) scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD)/txs_lane $(BUILD)/linnet_txs

@@ -1,0 +1,63 @@
+# linnet_txs top level on ASAP7
+
+export TXS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TXS_FLOW = $(TXS_ROOT)/flow
+export TXS_LEVEL_DIR = $(TXS_FLOW)/linnet_txs
+export LANE_VIEWS ?= $(TXS_ROOT)/build/flow/txs_lane/views
+
+export DESIGN_NAME = linnet_txs
+export PLATFORM = asap7
+
+# Libraries
+# LVT gives the flops, taps and clock buffers. SLVT is kept for the few
+# cones that need it and is counted against its 25% cap after each stage.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(LANE_VIEWS)/txs_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(LANE_VIEWS)/txs_lane_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(LANE_VIEWS)/txs_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(LANE_VIEWS)/txs_lane_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# The lane is read from its Liberty view and stays a black box, so its own
+# sources and memory wrappers are left out.
+# The stock adder map (FAx1, HAxp5) builds slow carry chains for 1 GHz, so
+# it is left out with Yosys's own ABC pass, and ORFS's ABC speed script maps
+# the gates.
+export SYNTH_HDL_FRONTEND = slang
+export LANE_SOURCES = $(wildcard $(TXS_ROOT)/rtl/txs_lane*.sv) \
+                      $(TXS_ROOT)/rtl/txs_sram_128x64.sv \
+                      $(TXS_ROOT)/rtl/txs_rf_64x64.sv
+export VERILOG_FILES = $(sort $(filter-out $(LANE_SOURCES),$(wildcard $(TXS_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(TXS_ROOT)/constraints/linnet_txs_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# Outline, regions and pins are derived in floorplan.tcl.
+export DIE_AREA = 0 0 365.04 91.26
+export CORE_AREA = 0.216 0.27 364.824 90.99
+export MACRO_PLACEMENT_TCL = $(TXS_LEVEL_DIR)/floorplan.tcl
+# The macro placer only checks the fixed macros here, and a full-height lane
+# with any halo fails its fit check. The halos that count are the row cuts.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TXS_LEVEL_DIR)/pdn.tcl
+
+# Placement
+# Scan chains are stitched by location once the cells have a place.
+export POST_GLOBAL_PLACE_TCL = $(TXS_FLOW)/common/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,323 @@
+# Holds a placed database and its flow settings to the floorplan and scan
+# targets. Run as: CHECK_DB=x.odb CHECK_CONFIG=flow/LEVEL/config.mk
+# openroad -exit scripts/check_floorplan.tcl
+
+foreach name {CHECK_DB CHECK_CONFIG} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "check_floorplan: $name must name a readable file"
+    exit 2
+  }
+}
+set database $::env(CHECK_DB)
+set config_file $::env(CHECK_CONFIG)
+
+set failures 0
+proc check {condition message} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# Flow settings
+set settings [dict create]
+set file [open $config_file]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $file
+
+set level [dict get $settings DESIGN_NAME]
+read_db $database
+set block [ord::get_db_block]
+check {[$block getName] eq $level} "database holds $level"
+
+# Targets of each level
+switch $level {
+  txs_lane {
+    set top_signal_layer M5
+    set supply_layers {M1 M2 M5}
+    set pin_rules {{* east M4}}
+    set utilization_range {0.55 0.75}
+    set chain_count 2
+  }
+  linnet_txs {
+    set top_signal_layer M7
+    set supply_layers {M1 M2 M5 M6 M8 M9}
+    set pin_rules {{coef_* north M5} {dec_* south M5} {* west M4}}
+    set utilization_range {0.35 0.70}
+    set chain_count 8
+  }
+  default {
+    check 0 "known level"
+    exit 1
+  }
+}
+
+set tech [ord::get_db_tech]
+proc layer_number {name} {
+  return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+
+# Routing layers
+set max_layer [dict get $settings MAX_ROUTING_LAYER]
+check {[layer_number $max_layer] <= [layer_number $top_signal_layer]} \
+  "signal routing stops at $max_layer (at most $top_signal_layer)"
+set signal_above 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {[$layer getRoutingLevel] > [layer_number $top_signal_layer]} { incr signal_above }
+  }
+}
+check {$signal_above == 0} "no signal wire above $top_signal_layer ($signal_above found)"
+
+set supply_found {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      # Landing pads inside via stacks are drawn as fill and are not straps.
+      if {[$shape isVia] || [$shape getWireShapeType] eq "DRCFILL"} continue
+      set layer [$shape getTechLayer]
+      dict set supply_found [$layer getName] 1
+    }
+  }
+}
+set stray [lmap name [dict keys $supply_found] {expr {$name in $supply_layers ? [continue] : $name}}]
+check {[llength $stray] == 0 && [dict size $supply_found] > 0} \
+  "supply shapes only on $supply_layers (found [lsort [dict keys $supply_found]])"
+
+# Macros: placed, fixed, inside the core and upright
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  check {[$macro getPlacementStatus] in {FIRM LOCKED COVER}} "$name is fixed"
+  check {[$macro getOrient] in {R0 MY MX R180}} "$name is upright ([$macro getOrient])"
+  check {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] &&
+         [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]} "$name lies inside the die"
+}
+
+# Halos: no standard cell closer to a macro than the row halo
+set halo_x [expr {[ord::microns_to_dbu [dict get $settings MACRO_ROWS_HALO_X]] - 1}]
+set halo_y [expr {[ord::microns_to_dbu [dict get $settings MACRO_ROWS_HALO_Y]] - 1}]
+set intruders 0
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  lappend cells $inst
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $halo_x}]
+  set y0 [expr {[$box yMin] - $halo_y}]
+  set x1 [expr {[$box xMax] + $halo_x}]
+  set y1 [expr {[$box yMax] + $halo_y}]
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 &&
+        [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+      incr intruders
+    }
+  }
+}
+check {$intruders == 0} "no standard cell inside a macro halo ($intruders found)"
+
+# Keep-outs: the soft blockages stay clear of logic. Legalization may push a
+# few cells in from their edges, so up to 5% of each blockage may hold logic
+# (buffers, inverters and taps aside).
+set soft 0
+set fullest 0.0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  incr soft
+  set box [$blockage getBBox]
+  set logic_area 0.0
+  foreach cell $cells {
+    set master [$cell getMaster]
+    if {[regexp {^(BUF|INV|HB|TAPCELL)} [$master getName]]} continue
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMin] >= [$box xMin] && [$cell_box xMax] <= [$box xMax] &&
+        [$cell_box yMin] >= [$box yMin] && [$cell_box yMax] <= [$box yMax]} {
+      set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set fill [expr {$logic_area / ([microns [$box getDX]] * [microns [$box getDY]])}]
+  set fullest [expr {max($fullest, $fill)}]
+}
+if {$level eq "linnet_txs"} {
+  check {$soft == 4} "four soft blockages over the lane channels ($soft found)"
+}
+check {$fullest <= 0.05} "soft blockages at most 5% logic (fullest [format %.1f [expr {100 * $fullest}]]%)"
+
+# Pins: side and layer
+proc pin_side {box die} {
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+set misplaced {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr signal_pins
+  set name [$bterm getName]
+  foreach rule $pin_rules {
+    lassign $rule pattern side layer
+    if {[string match $pattern $name]} break
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  foreach box [[lindex $bpins 0] getBoxes] {
+    set found_side [pin_side $box $die]
+    set found_layer [[$box getTechLayer] getName]
+    if {$found_side ne $side || $found_layer ne $layer} {
+      lappend misplaced "$name $found_side $found_layer"
+    }
+  }
+}
+check {[llength $misplaced] == 0} "$signal_pins signal pins on their edge and layer [lrange $misplaced 0 4]"
+
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set layers {}
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  set expected [expr {$level eq "txs_lane" ? {M5} : {M8 M9}}]
+  set pin_layers [lsort [dict keys $layers]]
+  check {$pin_layers eq $expected} "$net_name supply pins on $expected only (found $pin_layers)"
+}
+
+# Utilization: cells and macros over the core, hardened lanes by their outline
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {$used / $core_area}]
+lassign $utilization_range low high
+check {$utilization >= $low && $utilization <= $high} \
+  "utilization [format %.1f [expr {100 * $utilization}]]% within [format %.0f [expr {100 * $low}]]% to [format %.0f [expr {100 * $high}]]%"
+
+# Scan: every flop but the reset synchronizers' is a scan flop on scan_en
+set scan_flops {}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFH* $master_name]} {
+    lappend scan_flops $inst
+  } elseif {[regexp {^(DFFHQN|DFFHQ|DFFLQN|DFFLQ|SDFL)} $master_name]} {
+    incr plain_flops
+  }
+}
+check {[llength $scan_flops] > 0 && $plain_flops == 0} \
+  "[llength $scan_flops] scan flops, $plain_flops plain flops left"
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set off_enable 0
+foreach flop $scan_flops {
+  if {[[$flop findITerm SE] getNet] ne $scan_enable} { incr off_enable }
+}
+check {$off_enable == 0} "every scan flop takes scan_en on SE ($off_enable do not)"
+
+# Chains, once stitched: walk from each scan_in pin, through SI pins,
+# lockup latches and lane segments, to the scan_out pin of the same number
+proc next_in_chain {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master_name [[$inst getMaster] getName]
+    if {$pin eq "SI" && [string match SDFH* $master_name]} {
+      return [list flop $inst QN]
+    }
+    if {$pin eq "D" && [string match DLL* $master_name]} {
+      return [list latch $inst Q]
+    }
+    if {[regexp {^scan_in\[(\d)\]$} $pin -> bit] && [[$inst getMaster] isBlock]} {
+      return [list lane $inst "scan_out\[$bit\]"]
+    }
+  }
+  # Buffers that repair put on a long chain link
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [list buffer $inst Y]
+    }
+  }
+  return {}
+}
+
+set lengths {}
+set stitched 0
+set broken {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set lanes 0
+  set ended ""
+  set steps 0
+  while {$net ne "NULL" && $steps <= [llength $scan_flops] + 1000} {
+    incr steps
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0 && [string match scan_out* [[lindex $ports 0] getName]]} {
+      set ended [[lindex $ports 0] getName]
+      break
+    }
+    set step [next_in_chain $net]
+    if {$step eq {}} break
+    lassign $step kind inst pin
+    if {$kind eq "flop"} { incr length }
+    if {$kind eq "lane"} { incr lanes }
+    set net [[$inst findITerm $pin] getNet]
+  }
+  lappend lengths $length
+  incr stitched $length
+  if {$length > 0 && $ended ne "scan_out\[$chain\]"} {
+    lappend broken $chain
+  }
+}
+if {$stitched == 0} {
+  puts "note  chains are not stitched yet, so chain lengths are not judged"
+} else {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  check {[llength $broken] == 0} "every chain ends on its own scan_out pin (broken: $broken)"
+  check {$stitched == [llength $scan_flops]} "every scan flop on a chain ($stitched of [llength $scan_flops])"
+  check {$longest <= 1.1 * $shortest} "chains within 10% of each other ($lengths)"
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
