@@ -59,18 +59,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=mixed",
-   "+test=stall",
-   "+test=tables",
-   "+test=extremes",
-   "+test=reset_alone",
-   "+test=cross_reset",
-   "+test=reset_min",
-   "+test=case +case=mixed",
-   "+test=case +case=sustained",
-   "+test=case +case=extremes",
-   "+test=case +case=worked"
+   "+test=workload +seed=1",
+   "+test=mixed +seed=2",
+   "+test=stall +seed=3",
+   "+test=tables +seed=4",
+   "+test=extremes +seed=5",
+   "+test=reset_alone +seed=6",
+   "+test=cross_reset +seed=7",
+   "+test=reset_min +seed=8",
+   "+test=case +case=mixed +seed=9",
+   "+test=case +case=sustained +seed=10",
+   "+test=case +case=extremes +seed=11",
+   "+test=case +case=worked +seed=12"
   ]
  },
  "spec": "doc/spec.rst",

@@ -112,7 +112,7 @@ answer, within three ``cfg_clk`` cycles. Every other address is a core
 access: it crosses to ``core_clk`` and back, and takes at most 12 ``cfg_clk``
 cycles. While the core is in reset a core access ends with ``cfg_ack``,
 read data 0 and no effect, and sets ``PORT_STATUS.REFUSED``. An unmapped
-address reads 0 and ignores writes.
+address reads 0 and ignores writes, and unused register bits read 0.
 
 =============  ===========  ====  ===============================================================
 Address        Name         Dom.  Contents

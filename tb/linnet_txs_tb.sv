@@ -969,8 +969,7 @@ module linnet_txs_tb;
     wait_drain(8000);
     if (beat_q.size() != 0 || expect_q.size() != 0)
       fail($sformatf("%0d beats and %0d records left at the end", beat_q.size(), expect_q.size()));
-    $display({"%s: %0d blocks, %0d records, %0d register accesses ",
-              "(%0d refused, longest %0d cfg_clk cycles local and %0d to the core)"},
+    $display("%s: %0d blocks, %0d records, %0d register accesses (%0d refused, longest %0d cfg_clk cycles local and %0d to the core)",
              summary, blocks_submitted, records_seen, access_count, refused_count, longest_local, longest_core);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
@@ -1027,8 +1026,7 @@ module linnet_txs_tb;
     $display("FIGURE block_cycles %0d", longest);
     if (longest > 516) fail($sformatf("sustained block interval %0d cycles, limit 516", longest));
     reg_check(A_STATUS);
-    finish_run($sformatf({"workload: twelve blocks of eight 16x16 candidates, records and handshakes checked, ",
-                          "longest interval %0d cycles, mean %0d"},
+    finish_run($sformatf("workload: twelve blocks of eight 16x16 candidates, records and handshakes checked, longest interval %0d cycles, mean %0d",
                          longest, total / (record_cycles.size() > 2 ? record_cycles.size() - 2 : 1)));
   endtask
 
@@ -1435,8 +1433,7 @@ module linnet_txs_tb;
     reg_check(A_STATUS);
     reg_write(A_STATUS, 32'h4);
     reg_check(A_STATUS);
-    finish_run($sformatf({"extremes: coefficients at -32768 and 32767, parameters at 0 and 65535, Golomb levels, ",
-                          "skips, ties, maximal and zero costs, %0d reserved descriptors"},
+    finish_run($sformatf("extremes: coefficients at -32768 and 32767, parameters at 0 and 65535, Golomb levels, skips, ties, maximal and zero costs, %0d reserved descriptors",
                          reserved_submitted));
   endtask
 
@@ -1630,6 +1627,9 @@ module linnet_txs_tb;
     int refused_total;
     bit refused;
     string outcomes;
+    int cut;
+    bit reading;
+    logic [31:0] cut_read;
 
     load_tables(T_RANDOM);
 
@@ -1692,10 +1692,13 @@ module linnet_txs_tb;
     clear_refused();
     reg_check(A_PORT_STATUS);
 
-    // Core reset in each cycle of an outstanding window write
+    // Core reset in each cycle of an outstanding window write, and of a window read, which
+    // keeps the core side busy for longer
     refused_total = 0;
     outcomes = "";
-    for (int cut = 0; cut < 48; cut++) begin
+    for (int step = 0; step < 96; step++) begin
+      cut = step / 2;
+      reading = step % 2 == 1;
       pointer = 8'(2 * model::rnd_range(1, 120) + 1);
       low_half = model::rnd();
       high_half = model::rnd();
@@ -1703,7 +1706,7 @@ module linnet_txs_tb;
       reg_write(A_TABLE_DATA, low_half);
       old_word = model::base_mem[pointer[7:1]];
       fork
-        raw_access(1'b1, A_TABLE_DATA, high_half, res);
+        raw_access(!reading, A_TABLE_DATA, high_half, res);
         begin
           @(posedge cfg_clk);
           #(0.1 + real'(cut) + real'(model::rnd() % 900) / 1000.0 + 0.05);
@@ -1711,8 +1714,8 @@ module linnet_txs_tb;
           core_reset_pulse(32.0);
         end
       join
-      if (res.aborted) fail("bench: window write aborted");
-      if (res.rdata !== 32'h0) fail($sformatf("window write cut by a core reset returned %h", res.rdata));
+      if (res.aborted) fail("bench: window access aborted");
+      cut_read = res.rdata;
       wait (core_rst_n === 1'b1);
       #(50.0);
       async_nudge();
@@ -1724,6 +1727,13 @@ module linnet_txs_tb;
       end
       outcomes = {outcomes, refused ? "R" : "S"};
       clear_refused();
+      if (!reading && cut_read !== 32'h0)
+        fail($sformatf("window write cut by a core reset returned %h", cut_read));
+      if (reading && refused && cut_read !== 32'h0)
+        fail($sformatf("refused window read returned %h", cut_read));
+      if (reading && !refused && cut_read !== old_word[63:32])
+        fail($sformatf("window read of word %h under a core reset returned %h, expected %h",
+                       pointer[7:1], cut_read, old_word[63:32]));
       reg_check(A_TABLE_PTR);
       reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd()), 1'b0, pointer - 8'd1});
       raw_access(1'b0, A_TABLE_DATA, model::rnd(), res);
@@ -1731,13 +1741,13 @@ module linnet_txs_tb;
       raw_access(1'b0, A_TABLE_DATA, model::rnd(), res);
       value = res.rdata;
       sh_ptr[7:0] = sh_ptr[7:0] + 8'd2;
-      if ({value, low_read} === {high_half, low_half}) begin
+      if (!reading && {value, low_read} === {high_half, low_half}) begin
         model::base_mem[pointer[7:1]] = {high_half, low_half};
       end else if ({value, low_read} !== old_word) begin
         fail($sformatf("word %h reads %h after a cut write of %h, old %h", pointer[7:1], {value, low_read},
                        {high_half, low_half}, old_word));
-      end else if (!status[1]) begin
-        fail($sformatf("window write cut in cfg cycle %0d was acknowledged without REFUSED but did not land", cut));
+      end else if (!reading && !status[1]) begin
+        fail($sformatf("window write cut %0d ns after the request was acknowledged without REFUSED but did not land", cut));
       end
       reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd()), 1'b0, pointer - 8'd1});
       reg_check(A_TABLE_DATA);
@@ -1747,8 +1757,7 @@ module linnet_txs_tb;
       reg_check(A_TABLE_DATA);
       reg_check(A_TABLE_PTR);
     end
-    $display("cross_reset: window writes under a core reset 0 to 47 ns after the request, refused (R) or served (S): %0s",
-             outcomes);
+    $display("cross_reset: window write and read pairs under a core reset 0 to 47 ns after the request, refused (R) or served (S): %0s", outcomes);
     readback_memory(1'b0, 1);
 
     // Traffic after all of it
