@@ -113,6 +113,9 @@ access: it crosses to ``core_clk`` and back, and takes at most 12 ``cfg_clk``
 cycles. While the core is in reset a core access ends with ``cfg_ack``,
 read data 0 and no effect, and sets ``PORT_STATUS.REFUSED``. An unmapped
 address reads 0 and ignores writes, and unused register bits read 0.
+The core-in-reset flag reaches the port at most 19 ns after ``core_rst_n``
+falls. An access still open then ends refused. One acknowledged before then
+completed normally, but the reset may undo its effect (CTRL, for example).
 
 =============  ===========  ====  ===============================================================
 Address        Name         Dom.  Contents
