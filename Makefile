@@ -42,7 +42,7 @@ lane-place: lane-floorplan
 
 # One session for each corner, because a session with both loaded gives
 # the fast view the slow clock-to-output.
-lane-views: $(LANE_VIEWS)/txs_lane_slow.lib $(LANE_VIEWS)/txs_lane_fast.lib
+lane-views: $(LANE_VIEWS)/txs_lane_slow.lib $(LANE_VIEWS)/txs_lane_fast.lib $(LANE_VIEWS)/txs_lane_typical.lib
 
 $(LANE_VIEWS)/txs_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/common/lane_views.tcl
 	mkdir -p $(LANE_VIEWS)

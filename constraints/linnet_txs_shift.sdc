@@ -75,7 +75,9 @@ set_false_path -hold -from $ack_core -to $ack_sync
 
 set core_reset_flag [get_cells {u_core_reset_sync.reset*}]
 set core_reset_sync [get_pins {u_regport.u_core_reset_sync.meta_q*/D}]
+# Core-in-reset flag into its cfg_clk synchronizer, bounded to one core cycle
 set_max_delay 1000 -ignore_clock_latency -from $core_reset_flag -to $core_reset_sync
+# Flag crossing has no hold relation between the two clocks
 set_false_path -hold -from $core_reset_flag -to $core_reset_sync
 
 # The read data is loaded in the cycle the acknowledge rises and is sampled

@@ -30,7 +30,7 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "txs_lane"
 lef = "build/flow/txs_lane/views/txs_lane.lef"
 gds = "build/flow/txs_lane/results/asap7/txs_lane/base/6_final.gds"
-lib = { slow = "build/flow/txs_lane/views/txs_lane_slow.lib", fast = "build/flow/txs_lane/views/txs_lane_fast.lib" }
+lib = { slow = "build/flow/txs_lane/views/txs_lane_slow.lib", fast = "build/flow/txs_lane/views/txs_lane_fast.lib", typical = "build/flow/txs_lane/views/txs_lane_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -43,3 +43,11 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each into its own domain's synchronizer"
+
+# Scan pins carry no data in functional mode. The functional SDC gives them
+# the coefficient port's budget on core_clk.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Landing checks: model, bench and mutants, both levels placed, early sign-off and floorplan rules.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/$name.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -25 "$log"
+  fi
+}
+
+lane_db=build/flow/txs_lane/results/asap7/txs_lane/base/3_place.odb
+top_db=build/flow/linnet_txs/results/asap7/linnet_txs/base/3_place.odb
+
+# reference model and its cases
+step model make -C model check
+
+# bench on the RTL, and mutants
+step bench signoff run signoff/linnet_txs.toml --only lock,design,bench,mutants
+
+# latency targets on the sustained case
+step latency bash scripts/check_latency.sh
+
+# both levels through global placement, four threads as in the recorded runs
+step place make place NUM_CORES=4
+
+# constraints and taps of both levels
+step lane_early signoff run signoff/txs_lane.toml --early "$lane_db"
+step top_early signoff run signoff/linnet_txs.toml --early "$top_db"
+
+# floorplan, layer and scan targets
+step floorplan make check-floorplan
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
