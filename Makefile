@@ -93,6 +93,7 @@ check-floorplan:
 	CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_CONFIG=flow/txs_lane/config.mk \
 		$(openroad_batch) scripts/check_floorplan.tcl
 	CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/linnet_txs/config.mk \
+		CHECK_LANE_DB=$(LANE_RESULTS)/3_place.odb \
 		$(openroad_batch) scripts/check_floorplan.tcl
 
 clean-flow:

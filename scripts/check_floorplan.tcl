@@ -229,6 +229,61 @@ lassign $utilization_range low high
 check {$utilization >= $low && $utilization <= $high} \
   "utilization [format %.1f [expr {100 * $utilization}]]% within [format %.0f [expr {100 * $low}]]% to [format %.0f [expr {100 * $high}]]%"
 
+# Whole-block utilization against the 54% start, lanes by their contents.
+# A miss that stands in signoff/pending under its key is reported as open.
+set open_keys {}
+if {[file readable signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> key]} { lappend open_keys $key }
+  }
+  close $file
+}
+
+proc check_target {key condition message} {
+  global failures open_keys
+  set met [uplevel 1 [list expr $condition]]
+  set listed [expr {[lsearch -exact $open_keys $key] >= 0}]
+  if {$met && !$listed} {
+    puts "pass  $message"
+  } elseif {!$met && $listed} {
+    puts "open  $message (listed in signoff/pending as $key)"
+  } elseif {$met} {
+    puts "FAIL  $message, but signoff/pending still lists $key"
+    incr failures
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
+if {$level eq "linnet_txs"} {
+  if {![info exists ::env(CHECK_LANE_DB)] || ![file readable $::env(CHECK_LANE_DB)]} {
+    puts "check_floorplan: CHECK_LANE_DB must name the placed lane"
+    exit 2
+  }
+  set lane_db [odb::dbDatabase_create]
+  odb::read_db $lane_db $::env(CHECK_LANE_DB)
+  set lane_used 0.0
+  foreach inst [[[$lane_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} { continue }
+    set lane_used [expr {$lane_used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set block_used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "txs_lane"} {
+      set block_used [expr {$block_used + $lane_used}]
+    } else {
+      set block_used [expr {$block_used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set block_utilization [expr {$block_used / $core_area}]
+  check_target utilization {$block_utilization >= 0.52 && $block_utilization <= 0.56} \
+    "whole block at [format %.1f [expr {100 * $block_utilization}]]% of the core, target 54% within 2 points"
+}
+
 # Scan: every flop but the reset synchronizers' is a scan flop on scan_en
 set scan_flops {}
 set plain_flops 0
