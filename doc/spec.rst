@@ -362,3 +362,68 @@ segments, and each top chain passes through one lane segment. The reset
 synchronizers' first two flops stay out of the chains. In ``shift`` both
 clocks run at 10 ns and ``scan_en`` is 1. Clock gates take ``scan_en`` as
 their test enable.
+
+Sizes
+-----
+
+The first synthesis (commit ``abd3dd9``, ``make place``) counted 10,609
+cells for a lane and 20,068 of the top's own, 62,504 in all with four lanes.
+Three lanes would land nearer the 50,000 that the plan sizes for (51,900),
+but the outline here is set by the bank's height, not by the lane count, so
+a three-lane block would have the same die and only miss the 520-cycle
+target. ``LANES`` therefore stays at 4. The decision unit is about three
+quarters of the top's logic, most of it the 147 cost registers (1,911 flops,
+each register behind its own clock gate).
+
+Floorplan
+---------
+
+A 7 nm FinFET process does not allow an SRAM to be turned by 90 degrees,
+so every macro is placed R0, MY, MX or R180. The upright coefficient bank is
+84 um tall, which sets the core at 90.72 um (336 rows) with its halos and
+the rows that join the spine to the south edge. The die is 91.26 x 365.04 um,
+exactly 4:1.
+
+=============  ===============  ==============================================
+Region         x (um)           Contents
+=============  ===============  ==============================================
+west column    0 to 10.8        clock entry, register port, bridge, registers
+lane 0         10.8 to 45.36    R0, pins east on M4
+lane 1         50.76 to 85.32   R0
+bank 0         90.72 to 107.44  MY, flush north, pins east
+spine          107.44 to 193.84 ingress, read sequencer, crossbar, decision
+bank 1         193.84 to 210.56 R0, flush north, pins west
+lane 2         215.96 to 250.52 MY, pins west
+lane 3         255.92 to 290.48 MY
+east end       290.48 to 365.04 spare, no rows
+=============  ===============  ==============================================
+
+The 5.4 um channels between lanes and beside the banks carry the lanes' pin
+vias and repair buffers and have soft blockages. The coefficient pins sit on
+the north edge over the spine and the decision pins on the south edge, both
+on M5. Clocks, the register port, resets and scan pins are on the west edge
+on M4.
+
+The lane is hardened once on a 34.56 x 90.72 um outline at 68% utilization,
+with both cost memories on its west edge (MY, pins facing the logic) and all
+342 pins on its east edge on M4. It routes signals on M2 to M5 only, and its
+abstract is written without layer bloat, so M6 and M7 over every lane belong
+to the top.
+
+With the lanes counted by their contents the whole block fills 44% of its
+core, against the 54% start that the requirements give. The two cannot both
+hold with an upright bank in a 4:1 strip: 54% would need a core of about
+27,000 um2, which at 90.72 um is 3:1. This stays open until the customer
+chooses between the aspect ratio, the utilization and a bank built from
+smaller macros.
+
+Power and clock
+---------------
+
+The supply mesh and the block's supply pins are on M8 and M9 (1.6 um
+straps at 21.6 um). Below them power uses the M1 and M2 followpins, pairs
+of M5 and M6 straps every 10.8 um, and via stacks. The lane's supply pins
+are its own M5 straps. ``core_clk`` enters on the west edge and runs over
+lanes 0 and 1 to the spine. The clock tree is not built yet. When it is, the
+SRAM clock pins join the register tree rather than a macro tree of their
+own.

@@ -1,0 +1,14 @@
+Project checks seen failing
+===========================
+
+Each of the project's own checks was run once on a bad input, to see it
+fail.
+
+===============================  ============================================  =================================================
+Check                            Bad input                                     Result
+===============================  ============================================  =================================================
+``scripts/check_latency.sh``     ``+sum_limit=11``, then ``+record_limit=19``  ``latency: FAIL``, worst 12 and 20 cycles
+``scripts/check_floorplan.tcl``  bank ``u_bank_1`` turned to R90 in a copy     exit 1, "u_bank_1.u_macro is upright (R90)"
+``scripts/check_floorplan.tcl``  placed top before ``utilization`` was listed  "FAIL whole block at 44.3% of the core"
+``make -C model check``          ``PERTURB=zigzag``, ``rate``, ``dist``        each self-check fails, make exits 2
+===============================  ============================================  =================================================

@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run is at the slow corner with ideal clocks, four threads. Hold is
+the unrepaired figure before a clock tree. Overflow and DRC stay empty until
+a run reaches global and detailed routing.
+
+=====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
+Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Cell area    Record
+=====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
+1      linnet_txs  global placement     -265.7    -17,520    -99.2    not run   n/a    3,546 um2    ``top_spine.rst``
+2      linnet_txs  global placement     -118.0    -2,544     -112.1   not run   n/a    3,450 um2    ``top_decision_input.rst``
+3      linnet_txs  global placement     +15.2     0          -112.8   not run   n/a    3,471 um2    ``top_decision_input.rst``
+4      txs_lane    global placement     -46.4     -505.5     -5.1     not run   n/a    1,465 um2    ``lane_place.rst``
+=====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
+
+Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
+``abd3dd9``. Runs 1 and 2 used earlier states of the decision unit and the
+spine that were not committed.
