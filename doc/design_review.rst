@@ -28,7 +28,7 @@ First round
      - A four-entry parameter queue in the decision unit, filled at pass
        start. Each candidate result copies its block's lambda, type, type
        cost and contexts at the decision input.
-     - ``mixed``, ``cases`` (case ``mixed``)
+     - ``mixed``, ``case`` with ``+case=mixed``
    * - 2
      - ``dec_ready`` low until stall rises. A frozen crossbar or lane
        register misses the data of a memory read already issued.
@@ -36,7 +36,7 @@ First round
      - Stall only holds back the start of a pass. A pass that has started
        always runs to its end, and the four-record queue has room for every
        block in flight (see the specification, Output queue and stall).
-     - ``gaps``
+     - ``stall``
    * - 3
      - The kit's ``fakeram_256x128`` model ORs new data into a rewritten
        word, and drives X after a cycle with chip enable low.
@@ -50,7 +50,7 @@ First round
      - Superseded by case 3 of the second round. Every port accepts nothing
        while its domain's reset is asserted, and that reset asserts on a
        clock edge at most three cycles after the pin falls.
-     - ``core_reset``, ``cfg_reset``
+     - ``reset_alone``, ``cross_reset``
    * - 5
      - ``cfg_rst_n`` pulses while the host still holds ``cfg_req`` after a
        core write. The port either serves it again or waits for a low that
@@ -59,13 +59,13 @@ First round
      - The host holds ``cfg_req`` low while ``cfg_rst_n`` is low. The port
        serves a request only after seeing ``cfg_req`` low while in reset or
        later.
-     - ``cfg_reset``
+     - ``cross_reset``
    * - 6
      - A status read while the core is in reset hangs the host.
      - minor
      - ``PORT_STATUS`` on ``cfg_clk`` always answers, and core accesses are
        refused during a core reset (second round, case 4).
-     - ``core_reset``
+     - ``cross_reset``
    * - 7
      - Four lanes and the decision unit at 54% need a 56 um band beside the
        turned banks, more than a 77 um strip.
@@ -126,14 +126,14 @@ Second round
      - Each synchronizer's output passes two more flops on its clock, so
        assertion is synchronous too. That output resets the domain and gates
        the handshake outputs. Held address and data have no reset.
-     - ``core_reset``, ``cfg_reset``, ``reset_min``
+     - ``reset_alone``, ``cross_reset``, ``reset_min``
    * - 4
      - A core access during core reset blocks the status register that
        would explain it.
      - minor
      - While the core is in reset a core access ends with ``cfg_ack``, read
        data 0 and no effect, and sets ``PORT_STATUS.REFUSED``.
-     - ``core_reset``
+     - ``cross_reset``
    * - 5
      - A core reset after the core has written a table word but before the
        acknowledge crosses back. After the reset the core sees the still
@@ -143,7 +143,7 @@ Second round
        sees the core in reset and drops its request. The minimum core reset
        of 32 ns covers both crossings, so the core sees the request low
        before it leaves reset.
-     - ``core_reset``, ``reset_min``
+     - ``cross_reset``, ``reset_min``
 
 Changes to the plan
 -------------------
@@ -161,10 +161,20 @@ Changes to the plan
        queued, then no pass starts and the ingress fills the free bank and
        stops. When ``dec_ready`` returns, records leave in order and no
        block is lost or repeated.
-     - ``gaps``
+     - ``stall``
    * - Line buffers of the last five lines in place of a 16x16 level map.
      - 16x16, zig-zag. Position (3,4) on diagonal 7 reads (3,5), (4,4) on
        diagonal 8 and (4,5), (3,6), (5,4) on diagonal 9, which are the two
        previous lines. Every neighbor of every class lies in the current or
        one of the four previous lines.
-     - ``mixed``, ``cases``
+     - ``mixed``, ``case``
+   * - ``LANES`` stays 4 although three lanes land nearer 50,000 cells.
+     - Trial synthesis: 62,504 cells with four lanes, 51,900 with three. The
+       upright bank fixes the die at 91.26 x 365.04 um either way, so three
+       lanes save no area and take 768 cycles a block against 520.
+     - ``workload`` (516 cycles); ``runs/index.rst``
+   * - Spine logic 86.4 um wide in place of about 56 um.
+     - At 64.8 um the top's 3,550 um2 of cells filled the spine and 2,600
+       cells spilled past lane 3. WNS went from -265.7 ps to -118.0 ps when
+       the spine was widened.
+     - ``runs/top_spine.rst``
