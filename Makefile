@@ -23,7 +23,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 openroad_batch = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-report lane-image
-.PHONY: top-synth top-floorplan top-place top-report top-image
+.PHONY: top-synth top-floorplan top-place top-report top-image top-broadcast
 .PHONY: check-floorplan place clean-flow
 
 # Lane partition
@@ -98,3 +98,8 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(BUILD)/txs_lane $(BUILD)/linnet_txs
+
+# Slack from each broadcast register copy, for the clone record
+top-broadcast:
+	$(call orfs,linnet_txs) LANE_VIEWS=$(LANE_VIEWS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/broadcast_report.tcl RUN_LOG_NAME_STEM=broadcast
