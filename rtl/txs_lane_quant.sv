@@ -1,8 +1,9 @@
 // Lane quantizer, stages 3 and 4
 //
 // Stage 3 folds the absolute value into the rounding add (one's complement
-// plus the sign as carry in) and forms the two 17x8 partial products of the
-// quant multiply. Stage 4 adds them, drops 16 bits and clamps to 15 bits.
+// plus the sign as carry in) and forms four 17x4 partial products of the
+// quant multiply, which keeps the stage shallow. Stage 4 adds them, drops
+// 16 bits and clamps to 15 bits.
 
 module txs_lane_quant (
   input  logic        clk,
@@ -19,8 +20,7 @@ module txs_lane_quant (
   logic [15:0] ones_complement;
   logic [15:0] magnitude;
   logic [16:0] rounded;
-  logic [24:0] product_low_s4;
-  logic [24:0] product_high_s4;
+  logic [3:0][20:0] product_s4;
 
   assign sign            = coefficient[15];
   assign ones_complement = coefficient ^ {16{sign}};
@@ -28,8 +28,8 @@ module txs_lane_quant (
   assign rounded         = 17'(ones_complement) + 17'(round) + 17'(sign);
 
   always_ff @(posedge clk) begin
-    product_low_s4  <= rounded * quant[7:0];
-    product_high_s4 <= rounded * quant[15:8];
+    for (int slice = 0; slice < 4; slice++)
+      product_s4[slice] <= rounded * quant[4*slice +: 4];
     magnitude_s4    <= magnitude;
     sign_s4         <= sign;
   end
@@ -37,7 +37,7 @@ module txs_lane_quant (
   // Stage 4: product >> 16, clamp
   logic [16:0] shifted;
 
-  assign shifted = 17'((33'(product_low_s4) + {product_high_s4, 8'd0}) >> 16);
+  assign shifted = 17'((33'(product_s4[0]) + {product_s4[1], 4'd0} + {product_s4[2], 8'd0} + {product_s4[3], 12'd0}) >> 16);
 
   always_ff @(posedge clk) begin
     level_s5 <= (shifted[16] | shifted[15]) ? 15'h7fff : shifted[14:0];

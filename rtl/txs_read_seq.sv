@@ -334,10 +334,9 @@ module txs_read_seq #(
 
   assign rd_data = crossbar_q;
 
-  // Per-lane flags and broadcast registers. Each lane has its own copy of
-  // pass_start and the parameter bus. The keep attribute on their processes
-  // stops synthesis from merging the copies, so placed timing can decide
-  // which of them stay.
+  // Per-lane flags and broadcast registers. The broadcast copies are left
+  // for synthesis to merge into one set: placed with a single copy, they
+  // kept 400 ps or more of slack to the farthest lane.
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_broadcast
     logic       slot_here;
@@ -369,7 +368,6 @@ module txs_read_seq #(
       end
     end
 
-    (* keep *)
     always_ff @(posedge core_clk) begin
       if (reset)
         start_q <= 1'b0;
@@ -377,7 +375,6 @@ module txs_read_seq #(
         start_q <= start_b_q;
     end
 
-    (* keep *)
     always_ff @(posedge core_clk) begin
       if (start) begin
         size_q     <= desc_size[next_bank_q];

@@ -12,8 +12,12 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 2      linnet_txs  global placement     -118.0    -2,544     -112.1   not run   n/a    3,450 um2    ``top_decision_input.rst``
 3      linnet_txs  global placement     +15.2     0          -112.8   not run   n/a    3,471 um2    ``top_decision_input.rst``
 4      txs_lane    global placement     -46.4     -505.5     -5.1     not run   n/a    1,465 um2    ``lane_place.rst``
+5      linnet_txs  global placement     +19.6     0          -112.2   not run   n/a    3,389 um2    ``broadcast_clones.rst``
+6      txs_lane    global placement     -11.8     -46.7      -4.1     not run   n/a    1,471 um2    ``lane_place.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
-``abd3dd9``. Runs 1 and 2 used earlier states of the decision unit and the
+``abd3dd9``. Run 5 merges the broadcast copies and run 6 splits the quant
+multiply's first stage, both on the flow of commit ``abd3dd9``; their RTL is
+the commit that adds this line. Runs 1 and 2 used earlier states of the decision unit and the
 spine that were not committed.

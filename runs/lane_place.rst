@@ -19,7 +19,20 @@ are the other quant product, the dequantizer's first stage
 (``u_dist.product_low_s6``), the square's first stage, the rate term and the
 base-cost memory's address.
 
-The miss is inside the 5% that a placed trial may have. The fix that keeps
-the latency is to form ``|c| + round`` for the next coefficient while it
-waits in the input shift register, so that the stage starts at the
-multiplier. It has not been made yet.
+The miss is inside the 5% that a placed trial may have, but it leaves no
+room for the clock tree. We split the quant multiply's first stage into
+four 17x4 partial products in place of two 17x8, which takes one level of
+adders out of the stage and puts it into stage 4, where the shift and clamp
+had room. The latency is unchanged.
+
+==========  ===========  ===========
+Figure      17x8 halves  17x4 slices
+==========  ===========  ===========
+WNS         -46.4 ps     -11.8 ps
+TNS         -505.5 ps    -46.7 ps
+Cells       11,067       10,948
+==========  ===========  ===========
+
+The remaining endpoints are the same stage. Forming ``|c| + round`` for the
+next coefficient while it waits in the input shift register would take the
+add out of the stage as well.
