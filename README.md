@@ -19,13 +19,13 @@ reference model in `doc/model.rst`.
 
 ## Status
 
-Figures are from commit `abd3dd9` and later RTL-identical commits, run with
-four threads. The design is placed at both levels and is **not signed off**:
+Placement figures are from runs 5 and 6 of `runs/index.rst` (the RTL of the
+commit that added them, the flow of commit `abd3dd9`), four threads. The design is placed at both levels and is **not signed off**:
 no clock tree, routing, GDS or whole sign-off run exists yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, WNS >= 0 | lane -46.4 ps, top +15.2 ps after global placement, ideal clocks | `make place`, `3_place_summary.rpt` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, WNS >= 0 | lane -11.8 ps, top +19.6 ps after global placement, ideal clocks | `make place`, `3_place_summary.rpt` |
 | Hold at FF | >= 0 | not judged yet (no clock tree) | |
 | Configuration clock | 250 MHz | met after placement | `make place` |
 | Port budgets, both modes | 400, 450, 2000 ps; shift 2000 ps | constraints pass | `signoff run --early`, both levels |
@@ -36,7 +36,7 @@ no clock tree, routing, GDS or whole sign-off run exists yet.
 | Mutants | 26 of 30, 14 of 20 | passed, 5 survivors | `signoff run --only mutants` |
 | Starting utilization | 54% | 44.3% (open) | `scripts/check_floorplan.tcl` |
 | Aspect | 4:1 | 4.0 (365.04 x 91.26 um) | `flow/linnet_txs/config.mk` |
-| SLVT share | <= 25% of cells | lane 13.2%, top 6.5%, about 11% over all levels | `3_place_summary.rpt` |
+| SLVT share | <= 25% of cells | lane 14.0%, top 7.8%, about 12% over all levels | `3_place_summary.rpt` |
 | Signal layers | M1 to M7 | M2 to M7, lane M2 to M5 | `scripts/check_floorplan.tcl` |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
@@ -45,7 +45,7 @@ Closed: specification, reference model and cases, RTL of every unit, the
 self-checking testbench, constraints for both modes at both levels, and both
 levels placed on the designed floorplan. Open: the clock trees, routing,
 GDS, the whole sign-off run and the hand-off views; the 54% utilization
-(`signoff/pending`); the lane's 46 ps setup miss in its quantizer stage.
+(`signoff/pending`); the lane's 12 ps setup miss in its quantizer stage.
 
 ## Building and testing
 
