@@ -280,6 +280,35 @@ if {$level eq "linnet_txs"} {
     }
   }
   set block_utilization [expr {$block_used / $core_area}]
+
+  # SLVT share of every level's standard cells, each lane copy counted
+  set lane_cells 0
+  set lane_slvt 0
+  foreach inst [[[$lane_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} { continue }
+    incr lane_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr lane_slvt }
+  }
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "txs_lane"} {
+      incr cells $lane_cells
+      incr slvt $lane_slvt
+      continue
+    }
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} { continue }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  }
+  set slvt_share [expr {double($slvt) / $cells}]
+  check {$slvt_share <= 0.25} \
+    "SLVT [format %.1f [expr {100 * $slvt_share}]]% of $cells cells over all levels, at most 25%"
+  if {[info exists ::env(CHECK_SLVT_LIMIT)]} {
+    check {$slvt_share <= $::env(CHECK_SLVT_LIMIT)} "SLVT share at most the test limit $::env(CHECK_SLVT_LIMIT)"
+  }
   check_target utilization {$block_utilization >= 0.52 && $block_utilization <= 0.56} \
     "whole block at [format %.1f [expr {100 * $block_utilization}]]% of the core, target 54% within 2 points"
 }
