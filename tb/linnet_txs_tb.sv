@@ -98,6 +98,7 @@ module linnet_txs_tb;
 
   int           valid_gap_pct = 0;
   bit           valid_hold = 1'b0;
+  int           beats_held = 0;
   bit           drive_junk = 1'b0;
   bit           offering = 1'b0;
 
@@ -143,7 +144,7 @@ module linnet_txs_tb;
       end
       if (offering) begin
         // hold the beat until it is taken
-      end else if (beat_q.size() > 0 && !valid_hold && !(valid_gap_pct > 0 && model::rnd_pct(valid_gap_pct))) begin
+      end else if (beat_q.size() > beats_held && !valid_hold && !(valid_gap_pct > 0 && model::rnd_pct(valid_gap_pct))) begin
         offering = 1'b1;
         coef_valid <= 1'b1;
         coef_data <= beat_q[0];
@@ -1125,6 +1126,58 @@ module linnet_txs_tb;
   // ---------------------------------------------------------------------------
   // Registers, table window and disable in mid-block
 
+  // BUSY must stay high between a block's last beat and its pass start. With the engine
+  // otherwise empty, only the bank's complete flag covers those few cycles, so we release
+  // the last beat at every offset from a STATUS read and alternate the banks.
+  task automatic busy_at_completion();
+    desc_t d;
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        wait_drain(6000);
+        beats_held = 1;
+        d = random_desc(2, 1);
+        model::gen_coefs(0, 16, model::rnd_range(0, 6));
+        submit_block(d);
+        wait (beat_q.size() == 1);
+        core_cycles(120);
+        fork
+          reg_check(A_STATUS);
+          begin
+            @(posedge cfg_clk);
+            core_cycles(offset);
+            beats_held = 0;
+          end
+        join
+      end
+    end
+    wait_drain(6000);
+  endtask
+
+  // Both banks complete and the record queue full, then ENABLE cleared. The engine still
+  // counts as running, so table accesses must be refused until the records are taken.
+  task automatic busy_with_full_queue();
+    ready_mode = 3;
+    for (int b = 0; b < 6; b++) random_block(0, model::rnd_range(1, 3));
+    wait (beat_q.size() == 0);
+    core_cycles(200);
+    reg_write(A_CTRL, 32'h0);
+    core_cycles(40);
+    reg_check(A_STATUS);
+    reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd()), 1'(model::rnd()), 8'(model::rnd())});
+    reg_check(A_TABLE_DATA);
+    reg_write(A_TABLE_DATA, model::rnd());
+    reg_write(12'h1E0 + 12'(model::rnd_range(0, 5)), model::rnd());
+    reg_check(A_TABLE_PTR);
+    reg_check(A_STATUS);
+    reg_write(A_STATUS, 32'h2);
+    reg_check(A_STATUS);
+    ready_mode = 0;
+    wait_drain(6000);
+    reg_check(A_STATUS);
+    reg_check(A_TABLE_DATA);
+    reg_check(A_STATUS);
+  endtask
+
   task automatic test_tables();
     logic [31:0] value;
     logic [10:0] pointer;
@@ -1278,11 +1331,15 @@ module linnet_txs_tb;
     core_cycles(80);
     reg_check(A_STATUS);
     enable_engine();
+    busy_at_completion();
+    busy_with_full_queue();
+    enable_engine();
     stop_engine();
     reg_check(A_STATUS);
     spot_check_tables(4);
     finish_run({"tables: register readback, window load and readback from every lane, pointer wrap and staging, ",
-                "cost registers, unmapped addresses, accesses while running, disable in mid-block"});
+                "cost registers, unmapped addresses, accesses while running, disable in mid-block, ",
+                "BUSY around each block completion and with the record queue full"});
   endtask
 
   // ---------------------------------------------------------------------------
