@@ -14,13 +14,15 @@ the south edge.
 ![Placed top level: lanes in blue, banks in orange, spine logic in the middle](runs/linnet_txs_place.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
-`doc/interface.rst`, the review table in `doc/design_review.rst` and the
+`doc/interface.rst`, the integration notes in `doc/integration.rst`, the
+review table in `doc/design_review.rst` and the
 reference model in `doc/model.rst`.
 
 ## Status
 
 Placement figures are from runs 5 and 6 of `runs/index.rst` (the RTL of the
-commit that added them, the flow of commit `abd3dd9`), four threads. The design is placed at both levels and is **not signed off**:
+commit that added them, the flow of commit `abd3dd9`), four threads. The
+design is placed at both levels and is **not signed off**:
 no clock tree, routing, GDS or whole sign-off run exists yet.
 
 | Target | Limit | Measured | Source |
