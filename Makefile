@@ -23,6 +23,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 openroad_batch = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-report lane-image
+.PHONY: lane-cts lane-grt lane-route lane-final
 .PHONY: top-synth top-floorplan top-place top-report top-image top-broadcast
 .PHONY: check-floorplan place clean-flow
 
@@ -40,18 +41,43 @@ lane-floorplan: lane-synth
 lane-place: lane-floorplan
 	$(call orfs,txs_lane) place
 
+# Each stage starts from the database that the one before it saved.
+lane-cts: $(LANE_RESULTS)/3_place.odb
+	$(call orfs,txs_lane) do-cts
+
+lane-grt: $(LANE_RESULTS)/4_cts.odb
+	$(call orfs,txs_lane) do-5_1_grt
+
+lane-route: $(LANE_RESULTS)/5_1_grt.odb
+	$(call orfs,txs_lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+lane-final: $(LANE_RESULTS)/5_route.odb
+	$(call orfs,txs_lane) do-finish do-gds
+
+$(LANE_RESULTS)/3_place.odb:
+	$(MAKE) lane-place
+
+$(LANE_RESULTS)/4_cts.odb:
+	$(MAKE) lane-cts
+
+$(LANE_RESULTS)/5_1_grt.odb:
+	$(MAKE) lane-grt
+
+$(LANE_RESULTS)/5_route.odb:
+	$(MAKE) lane-route
+
+$(LANE_RESULTS)/6_final.odb:
+	$(MAKE) lane-final
+
 # One session for each corner, because a session with both loaded gives
 # the fast view the slow clock-to-output.
 lane-views: $(LANE_VIEWS)/txs_lane_slow.lib $(LANE_VIEWS)/txs_lane_fast.lib $(LANE_VIEWS)/txs_lane_typical.lib
 
-$(LANE_VIEWS)/txs_lane_%.lib: $(LANE_RESULTS)/3_place.odb flow/common/lane_views.tcl
+$(LANE_VIEWS)/txs_lane_%.lib: $(LANE_RESULTS)/6_final.odb flow/common/lane_views.tcl
 	mkdir -p $(LANE_VIEWS)
-	LANE_DB=$< LANE_VIEWS=$(LANE_VIEWS) VIEW_CORNER=$* \
+	LANE_DB=$< LANE_SPEF=$(LANE_RESULTS)/6_final.spef LANE_VIEWS=$(LANE_VIEWS) VIEW_CORNER=$* \
 	$(call orfs,txs_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/lane_views.tcl \
 		RUN_LOG_NAME_STEM=views_$*
-
-$(LANE_RESULTS)/3_place.odb:
-	$(MAKE) lane-place
 
 # Placed timing, cell mix and utilization, and a picture
 lane-report:

@@ -14,8 +14,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(LANE_DB)
 
 create_clock -name core_clk -period 1000 [get_ports core_clk]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(LANE_SPEF)
 
 write_timing_model -library_name txs_lane_$corner -cell_name txs_lane $views/txs_lane_$corner.lib
 

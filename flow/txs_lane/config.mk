@@ -54,3 +54,16 @@ export POST_GLOBAL_PLACE_TCL = $(TXS_FLOW)/common/scan_stitch.tcl
 export PLACE_DENSITY = 0.70
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# Clock tree
+# The tree is built without the flow's own repair, which would time the
+# ports against the ideal clock. cts_post.tcl reads TXS_SDC again once the
+# tree exists and repairs both corners. The hold margin covers the few
+# picoseconds by which flat timing at the top reads worse than the lane
+# alone.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(TXS_FLOW)/common/cts_pre.tcl
+export POST_CTS_TCL = $(TXS_FLOW)/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TXS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10

@@ -21,8 +21,10 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 
 # Cost memories
-# Their supply pins are horizontal M4 bars, which the M5 straps cross.
+# Their supply pins are horizontal M4 bars. The memories leave M5 free, so
+# the lane's own straps run over them and the memory grid only adds the
+# M4 to M5 vias. Straps of a memory grid of their own would stop inside the
+# halo, where the lane's straps are cut, and leave both memories floating.
 define_pdn_grid -name memories -macro -cells {fakeram7_128x64 fakeregfile_64x64} \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
 add_pdn_connect -grid memories -layers {M4 M5}
