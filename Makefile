@@ -73,9 +73,13 @@ $(LANE_RESULTS)/6_final.odb:
 # the fast view the slow clock-to-output.
 lane-views: $(LANE_VIEWS)/txs_lane_slow.lib $(LANE_VIEWS)/txs_lane_fast.lib $(LANE_VIEWS)/txs_lane_typical.lib
 
-$(LANE_VIEWS)/txs_lane_%.lib: $(LANE_RESULTS)/6_final.odb flow/common/lane_views.tcl
+# LANE_VIEW_STAGE=3_place gives views of the placed lane, so that CI can
+# place the top without routing the lane first.
+LANE_VIEW_STAGE ?= 6_final
+
+$(LANE_VIEWS)/txs_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/common/lane_views.tcl
 	mkdir -p $(LANE_VIEWS)
-	LANE_DB=$< LANE_SPEF=$(LANE_RESULTS)/6_final.spef LANE_VIEWS=$(LANE_VIEWS) VIEW_CORNER=$* \
+	LANE_DB=$< LANE_SPEF=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).spef LANE_VIEWS=$(LANE_VIEWS) VIEW_CORNER=$* \
 	$(call orfs,txs_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/lane_views.tcl \
 		RUN_LOG_NAME_STEM=views_$*
 

@@ -33,8 +33,9 @@ step bench signoff run signoff/linnet_txs.toml --only lock,design,bench,mutants
 # latency targets on the sustained case
 step latency bash scripts/check_latency.sh
 
-# both levels through global placement, four threads as in the recorded runs
-step place make place NUM_CORES=4
+# both levels through global placement, four threads as in the recorded
+# runs, the top on views of the placed lane
+step place make place NUM_CORES=4 LANE_VIEW_STAGE=3_place
 
 # constraints and taps of both levels
 step lane_early signoff run signoff/txs_lane.toml --early "$lane_db"
