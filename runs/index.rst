@@ -1,8 +1,10 @@
 Runs
 ====
 
-Every run is at the slow corner with ideal clocks, four threads. Hold is
-the unrepaired figure before a clock tree. Overflow and DRC stay empty until
+Every run is at the slow corner, four threads. Runs 1 to 6 have ideal
+clocks, and their hold is the unrepaired figure before a clock tree. Run 7
+gives the sign-off's own figures on the routed lane (hold at the fast
+corner). Overflow and DRC stay empty until
 a run reaches global and detailed routing.
 
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
@@ -14,10 +16,12 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 4      txs_lane    global placement     -46.4     -505.5     -5.1     not run   n/a    1,465 um2    ``lane_place.rst``
 5      linnet_txs  global placement     +19.6     0          -112.2   not run   n/a    3,389 um2    ``broadcast_clones.rst``
 6      txs_lane    global placement     -11.8     -46.7      -4.1     not run   n/a    1,471 um2    ``lane_place.rst``
+7      txs_lane    GDS, sign-off        +6.5      0          +2.4     0         0      1,551 um2    ``lane_route.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
 ``abd3dd9``. Run 5 merges the broadcast copies and run 6 splits the quant
 multiply's first stage, both on the flow of commit ``abd3dd9``; their RTL is
-the commit that adds this line. Runs 1 and 2 used earlier states of the decision unit and the
+the commit that adds this line. Run 7 is the lane of that RTL on the flow
+of the commit that adds its record. Runs 1 and 2 used earlier states of the decision unit and the
 spine that were not committed.

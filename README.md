@@ -22,13 +22,15 @@ reference model in `doc/model.rst`.
 
 Placement figures are from runs 5 and 6 of `runs/index.rst` (the RTL of the
 commit that added them, the flow of commit `abd3dd9`), four threads. The
-design is placed at both levels and is **not signed off**:
-no clock tree, routing, GDS or whole sign-off run exists yet.
+lane is routed to GDS and its whole sign-off run (run 7) gives SIGNOFF FAIL
+with three listed misses. The top is placed only. The design is **not signed
+off**.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, WNS >= 0 | lane -11.8 ps, top +19.6 ps after global placement, ideal clocks | `make place`, `3_place_summary.rpt` |
-| Hold at FF | >= 0 | not judged yet (no clock tree) | |
+| Lane, routed, sign-off timing | setup and hold >= 0 | +6.5 ps at SS, +2.4 ps at FF, no overflow, no DRC marker | `signoff run signoff/txs_lane.toml`, `runs/signoff.csv` |
+| Hold at FF, top | >= 0 | not judged yet (no clock tree at the top) | |
 | Configuration clock | 250 MHz | met after placement | `make place` |
 | Port budgets, both modes | 400, 450, 2000 ps; shift 2000 ps | constraints pass | `signoff run --early`, both levels |
 | Throughput, eight 16x16 candidates | 520 cycles | 516 cycles | bench `+test=workload`, `bench_block_cycles` |
@@ -40,14 +42,18 @@ no clock tree, routing, GDS or whole sign-off run exists yet.
 | Aspect | 4:1 | 4.0 (365.04 x 91.26 um) | `flow/linnet_txs/config.mk` |
 | SLVT share | <= 25% of cells | lane 14.0%, top 7.8%, about 12% over all levels | `3_place_summary.rpt` |
 | Signal layers | M1 to M7 | M2 to M7, lane M2 to M5 | `scripts/check_floorplan.tcl` |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate), top not run | lane sign-off |
+| DRC, LVS | clean | lane clean, top not run | lane sign-off |
 
 Closed: specification, reference model and cases, RTL of every unit, the
-self-checking testbench, constraints for both modes at both levels, and both
-levels placed on the designed floorplan. Open: the clock trees, routing,
-GDS, the whole sign-off run and the hand-off views; the 54% utilization
-(`signoff/pending`); the lane's 12 ps setup miss in its quantizer stage.
+self-checking testbench, constraints for both modes at both levels, both
+levels placed on the designed floorplan, and the lane routed to GDS with
+setup and hold met. Open, each with its figure in `signoff/pending`: the 54%
+utilization, the lane's scan-enable slew, its clock-pin slew at TT, and its
+mutant run, which fails on the lane RTL as Yosys reads it. Not built yet:
+the top's clock tree, routing and GDS, the top's sign-off run, flat timing,
+the scan shift and four-state simulations, and the hand-off views. The RTL
+is not frozen.
 
 ## Building and testing
 
