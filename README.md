@@ -73,7 +73,9 @@ the floorplan and scan targets. It takes about 20 minutes.
 
 Other targets: `make -C model cases` regenerates the test cases,
 `make lane-place` and `make top-place` run the flow through global
-placement, `make check-floorplan` runs the floorplan check.
+placement, `make lane-cts lane-grt lane-route lane-final lane-views` take the
+lane on to GDS and its views, each from the database that the stage before
+saved, and `make check-floorplan` runs the floorplan check.
 
 ## Layout
 
