@@ -25,6 +25,7 @@ openroad_batch = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-report lane-image
 .PHONY: lane-cts lane-grt lane-route lane-final
 .PHONY: top-synth top-floorplan top-place top-report top-image top-broadcast
+.PHONY: top-cts top-grt top-route top-final top-views handoff signoff
 .PHONY: check-floorplan place clean-flow
 
 # Lane partition
@@ -77,10 +78,10 @@ lane-views: $(LANE_VIEWS)/txs_lane_slow.lib $(LANE_VIEWS)/txs_lane_fast.lib $(LA
 # place the top without routing the lane first.
 LANE_VIEW_STAGE ?= 6_final
 
-$(LANE_VIEWS)/txs_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/common/lane_views.tcl
+$(LANE_VIEWS)/txs_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb flow/common/views.tcl
 	mkdir -p $(LANE_VIEWS)
-	LANE_DB=$< LANE_SPEF=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).spef LANE_VIEWS=$(LANE_VIEWS) VIEW_CORNER=$* \
-	$(call orfs,txs_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/lane_views.tcl \
+	VIEW_DB=$< VIEW_SPEF=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).spef VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=$* \
+	$(call orfs,txs_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 		RUN_LOG_NAME_STEM=views_$*
 
 # Placed timing, cell mix and utilization, and a picture
@@ -106,6 +107,44 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call orfs,linnet_txs) place
+
+top-cts: $(TOP_RESULTS)/3_place.odb
+	$(call orfs,linnet_txs) do-cts
+
+top-grt: $(TOP_RESULTS)/4_cts.odb
+	$(call orfs,linnet_txs) do-5_1_grt
+
+top-route: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,linnet_txs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(TOP_RESULTS)/5_route.odb
+	$(call orfs,linnet_txs) do-finish do-gds
+
+$(TOP_RESULTS)/3_place.odb:
+	$(MAKE) top-place
+
+$(TOP_RESULTS)/4_cts.odb:
+	$(MAKE) top-cts
+
+$(TOP_RESULTS)/5_1_grt.odb:
+	$(MAKE) top-grt
+
+$(TOP_RESULTS)/5_route.odb:
+	$(MAKE) top-route
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) top-final
+
+# Hand-off views of the top, one session a corner as for the lane
+TOP_VIEWS := $(TOP_WORK)/views
+
+top-views: $(TOP_VIEWS)/linnet_txs_slow.lib $(TOP_VIEWS)/linnet_txs_fast.lib $(TOP_VIEWS)/linnet_txs_typical.lib
+
+$(TOP_VIEWS)/linnet_txs_%.lib: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
+	mkdir -p $(TOP_VIEWS)
+	VIEW_DB=$< VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$* \
+	$(call orfs,linnet_txs) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+		RUN_LOG_NAME_STEM=views_$*
 
 top-report:
 	$(call orfs,linnet_txs) run RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl \
@@ -133,3 +172,32 @@ clean-flow:
 top-broadcast:
 	$(call orfs,linnet_txs) LANE_VIEWS=$(LANE_VIEWS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/broadcast_report.tcl RUN_LOG_NAME_STEM=broadcast
+
+# Hand-off
+# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels,
+# from the routed databases.
+HANDOFF := $(CURDIR)/build/handoff
+
+handoff: lane-views top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/txs_lane $(HANDOFF)/linnet_txs
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/txs_lane/txs_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/txs_lane/txs_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/txs_lane/txs_lane.spef
+	cp $(LANE_VIEWS)/txs_lane.lef $(LANE_VIEWS)/txs_lane_*.lib $(HANDOFF)/txs_lane/
+	cp constraints/txs_lane_func.sdc constraints/txs_lane_shift.sdc $(HANDOFF)/txs_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/linnet_txs/linnet_txs.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/linnet_txs/linnet_txs.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/linnet_txs/linnet_txs.spef
+	cp $(TOP_VIEWS)/linnet_txs.lef $(TOP_VIEWS)/linnet_txs_*.lib $(HANDOFF)/linnet_txs/
+	cp constraints/linnet_txs_func.sdc constraints/linnet_txs_shift.sdc $(HANDOFF)/linnet_txs/
+	ls -l $(HANDOFF)/*
+
+# Every level from the sources to GDS, then sign-off and the project's own
+# checks. The lane's views come from its routed database.
+signoff:
+	$(MAKE) lane-final
+	$(MAKE) lane-views LANE_VIEW_STAGE=6_final
+	$(MAKE) top-final
+	$(MAKE) handoff
+	bash scripts/signoff.sh

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench and mutants, both levels placed, early sign-off and floorplan rules.
+# Landing checks: model, bench, coverage and mutants, both levels placed, early sign-off and floorplan rules.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -27,8 +27,8 @@ top_db=build/flow/linnet_txs/results/asap7/linnet_txs/base/3_place.odb
 # reference model and its cases
 step model make -C model check
 
-# bench on the RTL, and mutants
-step bench signoff run signoff/linnet_txs.toml --only lock,design,bench,mutants
+# bench on the RTL, its coverage, and mutants
+step bench signoff run signoff/linnet_txs.toml --only lock,design,bench,coverage,mutants
 
 # latency targets on the sustained case
 step latency bash scripts/check_latency.sh

@@ -1,39 +1,114 @@
-# Memory clocks, then timing repair on the built tree
+# Macro clocks, then timing repair on the built tree
 
-# Memory clock pins onto register leaves
-# Each pin goes to the leaf net whose driver is nearest, so the memory is
-# clocked within a few picoseconds of the flops around it.
 set block [ord::get_db_block]
-set leaf_nets {}
-foreach pin [all_registers -clock_pins] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ne "NULL"} {
-    dict set leaf_nets [$net getName] $net
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest arrival of a rising core_clk edge at the pin, in ps
+proc arrival_ps {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "* core_clk ^ *" [$path tag]]} continue
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  $paths finish
+  return $latest
+}
+
+# Register arrival
+# Arrivals are read off the timing graph, which must be up to date first.
+sta::worst_slack_cmd max
+set flop_total 0.0
+set flop_count 0
+set flop_arrivals {}
+# Every macro clock pin is on core_clk.
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  set arrival [arrival_ps $pin]
+  if {$arrival eq ""} continue
+  lappend flop_arrivals $arrival
+  set flop_total [expr {$flop_total + $arrival}]
+  incr flop_count
+}
+set flop_arrival [expr {$flop_total / $flop_count}]
+puts [format "register clock arrival %.1f ps over %d pins, %.1f to %.1f ps" $flop_arrival $flop_count \
+  [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
+
+# Tree nets and their arrival at the driver
+set tree_nets {}
+foreach net [$block getNets] {
+  if {![string match clknet_*core_clk [$net getName]]} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set sta_pin [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]
+    set arrival [arrival_ps $sta_pin]
+    lassign [$driver getAvgXY] found x y
+    if {$arrival ne "" && $found} { lappend tree_nets [list $net $arrival $x $y] }
   }
 }
 
+# Advance of each macro's own tree
+# A memory is clocked at its pin. A hardened lane clocks its flops its own
+# latency after its pin, which the lane's view flow wrote for the slow corner.
+set advance [dict create]
+if {[info exists ::env(LANE_VIEWS)] && [file exists $::env(LANE_VIEWS)/txs_lane_latency.tcl]} {
+  source $::env(LANE_VIEWS)/txs_lane_latency.tcl
+  dict set advance txs_lane $::lane_clock_latency_ps
+}
+
+# Macro clock pins onto the tree
+# Each pin gets a clock buffer of its own, so it loads no leaf. The buffer
+# hangs on the tree net whose arrival, plus about 30 ps for the buffer and
+# the pin's load, comes closest to the flops' mean less the macro's
+# advance. Distance weighs 0.5 ps/um.
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set buffer_delay 30.0
+set index 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name mterm
   set inst [$block findInst $inst_name]
   set iterm [$inst getITerm $mterm]
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set master_name [[$inst getMaster] getName]
+  set target [expr {$flop_arrival - $buffer_delay - ([dict exists $advance $master_name] ? [dict get $advance $master_name] : 0.0)}]
   set best ""
-  set best_distance 0
-  dict for {name net} $leaf_nets {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [$driver getAvgXY] found x y
-      if {!$found} continue
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_arrival $arrival
+      set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "connect $inst_name/[$mterm getName] to [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+
+  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "macro_clock_$index"]
+  $net setSigType CLOCK
+  foreach buffer_pin [$buffer getITerms] {
+    if {[$buffer_pin isInputSignal]} { $buffer_pin connect $best }
+    if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
+  }
+  $iterm connect $net
+  set box [$inst getBBox]
+  set gap [ord::microns_to_dbu 1.5]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set buffer_x [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s: %.1f ps at the net against %.1f ps, %.1f um away" \
+    $inst_name [$mterm getName] [$best getName] $best_arrival $target $best_distance]
+  incr index
 }
+global_connect
 
 # Constraints again
 # The port budgets follow the built tree, so the SDC is read again now that
@@ -42,7 +117,6 @@ set ::clock_tree_built 1
 source $::env(TXS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -24,6 +24,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                         $(LANE_VIEWS)/txs_lane_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                           $(LANE_VIEWS)/txs_lane_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
@@ -37,7 +40,7 @@ export LANE_SOURCES = $(wildcard $(TXS_ROOT)/rtl/txs_lane*.sv) \
                       $(TXS_ROOT)/rtl/txs_sram_128x64.sv \
                       $(TXS_ROOT)/rtl/txs_rf_64x64.sv
 export VERILOG_FILES = $(sort $(filter-out $(LANE_SOURCES),$(wildcard $(TXS_ROOT)/rtl/*.sv)))
-export SDC_FILE = $(TXS_ROOT)/constraints/linnet_txs_func.sdc
+export SDC_FILE = $(TXS_ROOT)/constraints/linnet_txs_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
@@ -61,3 +64,19 @@ export POST_GLOBAL_PLACE_TCL = $(TXS_FLOW)/common/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# As in the lane, the tree is built without the flow's own repair, and the
+# banks' and lanes' clock pins are hung on it afterwards, each lane ahead
+# of the registers by the latency written with its views.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(TXS_FLOW)/common/cts_pre.tcl
+export POST_CTS_TCL = $(TXS_FLOW)/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TXS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the supply
+# analysis of the mesh.
+export PRE_FINAL_REPORT_TCL = $(TXS_LEVEL_DIR)/final_pre.tcl

@@ -32,7 +32,7 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(TXS_ROOT)/rtl/txs_lane*.sv)) \
                        $(TXS_ROOT)/rtl/txs_sram_128x64.sv \
                        $(TXS_ROOT)/rtl/txs_rf_64x64.sv
-export SDC_FILE = $(TXS_ROOT)/constraints/txs_lane_func.sdc
+export SDC_FILE = $(TXS_ROOT)/constraints/txs_lane_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =

@@ -1,0 +1,11 @@
+# txs_lane, the constraints that the flow reads (ps, fF)
+
+# These are the functional constraints with the scan enable left free. With
+# scan_en held at 0 the flow would leave its fanout on the bare input and
+# skip the shift paths. Free, the enable net is buffered and the scan-in
+# paths of the stitched chains get hold repair with the functional ones.
+# Sign-off reads the func and shift files, not this one.
+# The flow copies this file into its results folder, so the path is taken
+# from the configuration.
+source $::env(TXS_ROOT)/constraints/txs_lane_func.sdc
+unset_case_analysis [get_ports scan_en]
