@@ -121,8 +121,10 @@ module txs_read_seq #(
       return 2'd0;
   endfunction
 
+  // The division stays unsigned and 3 bits wide. Written on int, Verilator
+  // 5.046 compiled one scheduled copy of it as a signed 3-bit division.
   function automatic logic [1:0] round_limit(input logic [2:0] count);
-    return 2'(int'(count) / LANES);
+    return 2'(count / 3'(LANES));
   endfunction
 
   always_ff @(posedge core_clk) begin
