@@ -30,8 +30,10 @@ step model make -C model check
 # bench on the RTL, its coverage, and mutants
 step bench signoff run signoff/linnet_txs.toml --only lock,design,bench,coverage,mutants
 
-# latency targets on the sustained case
+# latency targets on the sustained case, and no unknown control output
+# after reset
 step latency bash scripts/check_latency.sh
+step xprop bash scripts/check_xprop.sh
 
 # both levels through global placement, four threads as in the recorded
 # runs, the top on views of the placed lane
@@ -43,6 +45,10 @@ step top_early signoff run signoff/linnet_txs.toml --early "$top_db"
 
 # floorplan, layer and scan targets
 step floorplan make check-floorplan
+
+# a shift through every chain of both placed levels
+step lane_scan bash scripts/check_scan_shift.sh txs_lane "$lane_db"
+step top_scan bash scripts/check_scan_shift.sh linnet_txs "$top_db" "$lane_db"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

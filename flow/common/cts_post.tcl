@@ -60,12 +60,22 @@ if {[info exists ::env(LANE_VIEWS)] && [file exists $::env(LANE_VIEWS)/txs_lane_
 }
 
 # Macro clock pins onto the tree
-# Each pin gets a clock buffer of its own, so it loads no leaf. The buffer
-# hangs on the tree net whose arrival, plus about 30 ps for the buffer and
-# the pin's load, comes closest to the flops' mean less the macro's
-# advance. Distance weighs 0.5 ps/um.
+# Each pin gets a clock buffer of its own, placed beside it, so it loads no
+# leaf. A lane's pin may lie 100 um from the nearest tree net, so estimates
+# are not enough. We rank the tree nets by their arrival plus 30 ps for the
+# buffer and 0.3 ps/um of wire, hang the buffer on each of the six best in
+# turn, and keep the one whose arrival at the pin comes closest to the
+# flops' mean less the macro's advance.
+proc macro_pin_arrival {inst_name mterm_name} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    if {[get_property $pin lib_pin_name] eq $mterm_name} { return [arrival_ps $pin] }
+  }
+  return ""
+}
+
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set buffer_delay 30.0
 set index 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name mterm
@@ -73,25 +83,21 @@ foreach entry $::memory_clock_pins {
   set iterm [$inst getITerm $mterm]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set master_name [[$inst getMaster] getName]
-  set target [expr {$flop_arrival - $buffer_delay - ([dict exists $advance $master_name] ? [dict get $advance $master_name] : 0.0)}]
-  set best ""
+  set target [expr {$flop_arrival - ([dict exists $advance $master_name] ? [dict get $advance $master_name] : 0.0)}]
+
+  set ranked {}
   foreach candidate $tree_nets {
     lassign $candidate net arrival x y
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_arrival $arrival
-      set best_distance $distance
-    }
+    lappend ranked [list [expr {abs($arrival + 30.0 + 0.3 * $distance - $target)}] $net $distance]
   }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 5]
 
   set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
   set net [odb::dbNet_create $block "macro_clock_$index"]
   $net setSigType CLOCK
   foreach buffer_pin [$buffer getITerms] {
-    if {[$buffer_pin isInputSignal]} { $buffer_pin connect $best }
+    if {[$buffer_pin isInputSignal]} { set buffer_input $buffer_pin }
     if {[$buffer_pin isOutputSignal]} { $buffer_pin connect $net }
   }
   $iterm connect $net
@@ -104,7 +110,22 @@ foreach entry $::memory_clock_pins {
   }
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on %s: %.1f ps at the net against %.1f ps, %.1f um away" \
+
+  set best ""
+  foreach candidate $ranked {
+    lassign $candidate estimate tree_net distance
+    $buffer_input connect $tree_net
+    set arrival [macro_pin_arrival $inst_name [$mterm getName]]
+    $buffer_input disconnect
+    if {$arrival eq ""} continue
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $tree_net
+      set best_arrival $arrival
+      set best_distance $distance
+    }
+  }
+  $buffer_input connect $best
+  puts [format "%s/%s on %s: %.1f ps at the pin against %.1f ps, %.1f um away" \
     $inst_name [$mterm getName] [$best getName] $best_arrival $target $best_distance]
   incr index
 }
