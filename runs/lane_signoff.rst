@@ -2,8 +2,10 @@ Lane sign-off
 =============
 
 The first routed lane (``lane_route.rst``) ended in ``SIGNOFF FAIL`` on
-three misses. This run rebuilt the lane from synthesis with the fixes
-below and passed its whole sign-off. Every stage ran on four threads.
+three misses. We rebuilt the lane from synthesis with the fixes below, and
+then from its clock tree once more when the memory clock buffers came to be
+chosen by measured arrival. Both builds passed the whole sign-off, and the
+second is the recorded one. Every stage ran on four threads.
 
 .. code-block:: text
 
@@ -26,21 +28,25 @@ Memory clock pins
 
 The memory clock pins used to hang on the nearest register leaf, and the
 base-cost memory's pin pulled that leaf's slew to 69.2 ps at TT. Each
-memory clock pin now gets a ``BUFx12f`` of its own, driven from the tree
-net whose arrival plus about 30 ps comes nearest the registers' mean. The
-memories are clocked within a few picoseconds of the flops, and no leaf
-carries a memory pin.
+memory clock pin now gets a ``BUFx12f`` of its own beside the memory. We
+rank the tree nets by their arrival plus an estimate for the buffer and the
+wire, hang the buffer on each of the six best in turn, and keep the one
+whose arrival at the memory pin comes nearest the registers' mean. No leaf
+carries a memory pin any more.
 
 .. code-block:: text
 
    register clock arrival 159.3 ps over 1304 pins, 154.2 to 166.9 ps
-   u_base_costs.u_macro/clk on clknet_3_4_0_core_clk: 121.4 ps at the net against 129.3 ps, 7.4 um away
-   u_range_costs.u_macro/wclk on clknet_3_1_0_core_clk: 121.3 ps at the net against 129.3 ps, 22.9 um away
-   [INFO RSZ-0032] Inserted 475 hold buffers.
+   u_base_costs.u_macro/clk on clknet_3_4_0_core_clk: 163.5 ps at the pin against 159.3 ps, 7.4 um away
+   u_range_costs.u_macro/wclk on clknet_3_0_0_core_clk: 168.0 ps at the pin against 159.3 ps, 27.2 um away
+   u_range_costs.u_macro/rclk on clknet_3_1_0_core_clk: 168.5 ps at the pin against 159.3 ps, 23.0 um away
+   [INFO RSZ-0032] Inserted 493 hold buffers.
 
 A first try of the script read the latest arrival of either edge, which is
 the falling edge 500 ps into the cycle, and gave 653.7 ps for the
-registers. It now reads the rising edge only.
+registers. It now reads the rising edge only. The first rebuild picked the
+net by estimate alone and clocked the memories about 30 ps after the
+flops.
 
 Mutant run
 ----------
@@ -69,24 +75,24 @@ The figures are sign-off's, from its own extraction, one corner a session.
 ==============================  ======================  ======================
 Figure                          First routed lane       This run
 ==============================  ======================  ======================
-Setup WNS, SS                   +6.5 ps                 +15.4 ps
-Hold WNS, FF                    +2.4 ps                 +2.7 ps
-Scan-enable slew, SS            19.21 ns                0.26 ns or less
-Clock-pin slew, TT              69.2 ps                 22.6 ps
-Clock latency / skew, SS        135.7 ps / 35.0 ps      133.8 ps / 16.9 ps
-Port skew, SS                   7.1 ps                  7.7 ps
-Standard cell area              1,550.6 um2             1,546.3 um2
+Setup WNS, SS                   +6.5 ps                 +8.2 ps
+Hold WNS, FF                    +2.4 ps                 +4.0 ps
+Scan-enable slew, SS            19.21 ns                0.25 ns or less
+Clock-pin slew, TT              69.2 ps                 29.3 ps
+Clock latency / skew, SS        135.7 ps / 35.0 ps      133.9 ps / 14.6 ps
+Port skew, SS                   7.1 ps                  7.1 ps
+Standard cell area              1,550.6 um2             1,548.8 um2
 Detailed route                  17 min, 0 DRC           10 min, 0 DRC
-Power, IR drop                  14.88 mW, 0.78%         14.89 mW, 0.78%
+Power, IR drop                  14.88 mW, 0.78%         14.90 mW, 0.78%
 Mutants caught                  not run                 28 of 30, 18 of 20
-Verdict                         ``SIGNOFF FAIL``        see below
+Verdict                         ``SIGNOFF FAIL``        ``SIGNOFF PASS``
 ==============================  ======================  ======================
 
-The first whole run on this database failed only on the two pending rows
-for the old slew misses, since nothing failed under them any more. With
-the rows removed, the second run is the one recorded in
-``runs/signoff.csv``.
+The first whole run on the first rebuild failed only on the two pending
+rows for the old slew misses, since nothing failed under them any more.
+With the rows removed it passed, and so did the run on the second rebuild,
+which is the one recorded in ``runs/signoff.csv``.
 
-The fast corner's hold slack is still thin (+2.7 ps). Flat timing of the
+The fast corner's hold slack is still thin (+4.0 ps). Flat timing of the
 top reads hold inside a block a few picoseconds worse than the block alone,
 so that figure is checked again there.
