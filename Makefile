@@ -3,6 +3,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/flow
 NUM_CORES ?= 4
+# The top's routing stages run on eight threads, and results repeat only at
+# the same count.
+TOP_ROUTE_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's
 # command line. DFFHQx4 is the only flop with Q, and it has no scan twin.
@@ -112,13 +115,13 @@ top-cts: $(TOP_RESULTS)/3_place.odb
 	$(call orfs,linnet_txs) do-cts
 
 top-grt: $(TOP_RESULTS)/4_cts.odb
-	$(call orfs,linnet_txs) do-5_1_grt
+	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_1_grt
 
 top-route: $(TOP_RESULTS)/5_1_grt.odb
-	$(call orfs,linnet_txs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/5_route.odb
-	$(call orfs,linnet_txs) do-finish do-gds
+	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-finish do-gds
 
 $(TOP_RESULTS)/3_place.odb:
 	$(MAKE) top-place

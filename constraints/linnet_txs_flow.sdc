@@ -15,3 +15,11 @@ unset_case_analysis [get_ports scan_en]
 # pin that is held in functional mode. Setup from it is left to the shift
 # mode's sign-off, and hold stays in, for the repair.
 set_false_path -setup -from [get_ports scan_en]
+
+# The lockup latch on chain 0 passes data from cfg_clk to core_clk only while
+# the chains shift, at the shift mode's rates. With the functional clocks it
+# shows a 270 ps hold miss that no mode has, so the flow leaves it out.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_false_path -from $lockup_latches
+}

@@ -53,10 +53,12 @@ foreach net [$block getNets] {
 # Advance of each macro's own tree
 # A memory is clocked at its pin. A hardened lane clocks its flops its own
 # latency after its pin, which the lane's view flow wrote for the slow corner.
+# The lanes' result pins start the decision unit's deepest cone, so each
+# lane is clocked a further 25 ps early.
 set advance [dict create]
 if {[info exists ::env(LANE_VIEWS)] && [file exists $::env(LANE_VIEWS)/txs_lane_latency.tcl]} {
   source $::env(LANE_VIEWS)/txs_lane_latency.tcl
-  dict set advance txs_lane $::lane_clock_latency_ps
+  dict set advance txs_lane [expr {$::lane_clock_latency_ps + 25.0}]
 }
 
 # Macro clock pins onto the tree
@@ -138,7 +140,10 @@ set ::clock_tree_built 1
 source $::env(TXS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+# The top's clock gates leave their branches 40 to 70 ps behind the free
+# registers, and the scan-in and bank input paths across that skew need more
+# hold buffers than the default cap of 20% of the instances.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 

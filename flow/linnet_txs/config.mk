@@ -69,7 +69,12 @@ export MAX_ROUTING_LAYER = M7
 # As in the lane, the tree is built without the flow's own repair, and the
 # banks' and lanes' clock pins are hung on it afterwards, each lane ahead
 # of the registers by the latency written with its views.
+# About 150 clock gates each drive a branch of their own, which the builder
+# left up to 80 ps behind the free registers. Balancing levels across the
+# gates cuts that skew, and with it the hold repair on scan-in paths.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL = $(TXS_FLOW)/common/cts_pre.tcl
 export POST_CTS_TCL = $(TXS_FLOW)/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
