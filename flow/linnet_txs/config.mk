@@ -85,3 +85,11 @@ export HOLD_SLACK_MARGIN = 10
 # The platform gives M8 and M9 no resistance, which stops the supply
 # analysis of the mesh.
 export PRE_FINAL_REPORT_TCL = $(TXS_LEVEL_DIR)/final_pre.tcl
+
+# Global route
+# Over lanes 1 and 2 the global router gives M6 about 3 tracks in a 0.57 um
+# cell where 8 are free, whatever the layer adjustment, and it ends with
+# about 300 cells one or two wires over. Nothing is drawn on M6 there but
+# the grid's straps, so the detailed router is left to spread those wires.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
