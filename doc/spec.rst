@@ -424,6 +424,19 @@ The supply mesh and the block's supply pins are on M8 and M9 (1.6 um
 straps at 21.6 um). Below them power uses the M1 and M2 followpins, pairs
 of M5 and M6 straps every 10.8 um, and via stacks. The lane's supply pins
 are its own M5 straps. ``core_clk`` enters on the west edge and runs over
-lanes 0 and 1 to the spine. The clock tree is not built yet. When it is, the
-SRAM clock pins join the register tree rather than a macro tree of their
-own.
+lanes 0 and 1 to the spine.
+
+Both levels have a tree of ``BUFx12f`` buffers for their registers. The
+memories' and lanes' clock pins are taken off the clock net before the tree
+is built, so the builder does not give them a macro tree of their own. Once
+the tree exists, each such pin gets a clock buffer beside it, hung on the
+tree net whose arrival at the pin comes nearest its target. A memory's
+target is the registers' mean arrival. A lane clocks its flops about
+107 ps after its pin, so its target is that much earlier, less a further
+25 ps that goes to the lane-to-decision paths. As an example, the top's
+registers see core_clk at 379 ps at the slow corner, and lane 0's pin sees
+it at 246 ps.
+
+In the lane, the registers' arrivals lie within 13 ps. At the top, the
+branches below the clock gates arrive 40 to 70 ps after the free
+registers, and hold repair pays for that skew with about 6,500 buffers.

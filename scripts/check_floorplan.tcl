@@ -327,16 +327,34 @@ foreach inst [$block getInsts] {
 check {[llength $scan_flops] > 0 && $plain_flops == 0} \
   "[llength $scan_flops] scan flops, $plain_flops plain flops left"
 
+# The flow buffers the enable, so each SE net is followed back through
+# buffers to the port's net.
+proc enable_source {net} {
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set off_enable 0
 foreach flop $scan_flops {
-  if {[[$flop findITerm SE] getNet] ne $scan_enable} { incr off_enable }
+  if {[enable_source [[$flop findITerm SE] getNet]] ne $scan_enable} { incr off_enable }
 }
-check {$off_enable == 0} "every scan flop takes scan_en on SE ($off_enable do not)"
+check {$off_enable == 0} "every scan flop takes scan_en on SE, through buffers only ($off_enable do not)"
 
 # Chains, once stitched: walk from each scan_in pin, through SI pins,
 # lockup latches and lane segments, to the scan_out pin of the same number
-proc next_in_chain {net} {
+proc next_in_chain {net {depth 0}} {
+  set ports [$net getBTerms]
+  if {[llength $ports] > 0 && [string match scan_out* [[lindex $ports 0] getName]]} {
+    return [list end [lindex $ports 0] ""]
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
@@ -351,11 +369,14 @@ proc next_in_chain {net} {
       return [list lane $inst "scan_out\[$bit\]"]
     }
   }
-  # Buffers that repair put on a long chain link
+  # Buffers that repair put on a link, which may also drive functional
+  # loads, so every buffer branch is searched
+  if {$depth > 8} { return {} }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return [list buffer $inst Y]
+      set step [next_in_chain [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$step ne {}} { return $step }
     }
   }
   return {}
@@ -372,14 +393,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set steps 0
   while {$net ne "NULL" && $steps <= [llength $scan_flops] + 1000} {
     incr steps
-    set ports [$net getBTerms]
-    if {[llength $ports] > 0 && [string match scan_out* [[lindex $ports 0] getName]]} {
-      set ended [[lindex $ports 0] getName]
-      break
-    }
     set step [next_in_chain $net]
     if {$step eq {}} break
     lassign $step kind inst pin
+    if {$kind eq "end"} {
+      set ended [$inst getName]
+      break
+    }
     if {$kind eq "flop"} { incr length }
     if {$kind eq "lane"} { incr lanes }
     set net [[$inst findITerm $pin] getNet]
