@@ -115,7 +115,8 @@ top-cts: $(TOP_RESULTS)/3_place.odb
 	$(call orfs,linnet_txs) do-cts
 
 top-grt: $(TOP_RESULTS)/4_cts.odb
-	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_1_grt
+	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) run \
+		RUN_SCRIPT=$(CURDIR)/flow/linnet_txs/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 top-route: $(TOP_RESULTS)/5_1_grt.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

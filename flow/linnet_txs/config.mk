@@ -93,3 +93,6 @@ export PRE_FINAL_REPORT_TCL = $(TXS_LEVEL_DIR)/final_pre.tcl
 # the grid's straps, so the detailed router is left to spread those wires.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
+# The stock step's incremental reroutes do not take that allowance and stop
+# on the same cells (GRT-0232, GRT-0116), so flow/linnet_txs/global_route.tcl
+# routes once, and repair waits for the routed database.
