@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run is at the slow corner, four threads. Runs 1 to 6 have ideal
-clocks, and their hold is the unrepaired figure before a clock tree. Run 7
-gives the sign-off's own figures on the routed lane (hold at the fast
-corner). Overflow and DRC stay empty until
+Every run is at the slow corner, four threads, but for the top's routing on
+eight. Runs 1 to 6 have ideal clocks, and their hold is the unrepaired
+figure before a clock tree. Runs 7 and 8 give the sign-off's own figures on
+the routed lane (hold at the fast corner). Runs 9 and 10 are the flow's
+figures, the top's cell area counting the lanes' abstracts as macros. Overflow and DRC stay empty until
 a run reaches global and detailed routing.
 
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
@@ -17,6 +18,9 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 5      linnet_txs  global placement     +19.6     0          -112.2   not run   n/a    3,389 um2    ``broadcast_clones.rst``
 6      txs_lane    global placement     -11.8     -46.7      -4.1     not run   n/a    1,471 um2    ``lane_place.rst``
 7      txs_lane    GDS, sign-off        +6.5      0          +2.4     0         0      1,551 um2    ``lane_route.rst``
+8      txs_lane    GDS, sign-off        +8.2      0          +4.0     0         0      1,549 um2    ``lane_signoff.rst``
+9      linnet_txs  clock tree           +0.5      0          +10.0    not run   n/a    19,138 um2   ``top_clock_tree.rst``
+10     linnet_txs  global route         +12.5     0          -63.6    392       n/a    19,138 um2   ``top_route.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -25,3 +29,7 @@ multiply's first stage, both on the flow of commit ``abd3dd9``; their RTL is
 the commit that adds this line. Run 7 is the lane of that RTL on the flow
 of the commit that adds its record. Runs 1 and 2 used earlier states of the decision unit and the
 spine that were not committed.
+
+Runs 8 to 10 are the RTL of commit ``793c7e3``. Run 8 is the lane on the
+flow of commit ``a9bd218``, runs 9 and 10 the top on the flows of commits
+``5857c70`` and ``3f0560c``.

@@ -5,6 +5,11 @@
 # the global router reads as full. This step routes once and saves.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+
+# The written SDC reads the port budgets about 300 ps off once the tree is
+# built, so the constraints are read again as after the tree.
+set ::clock_tree_built 1
+source $::env(TXS_SDC)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
 pin_access

@@ -20,40 +20,60 @@ reference model in `doc/model.rst`.
 
 ## Status
 
-Placement figures are from runs 5 and 6 of `runs/index.rst` (the RTL of the
-commit that added them, the flow of commit `abd3dd9`), four threads. The
-lane is routed to GDS and its whole sign-off run (run 7) gives SIGNOFF FAIL
-with three listed misses. The top is placed only. The design is **not signed
-off**.
+The design is **not signed off**. The lane signs off on its own: its whole
+sign-off run on the routed lane gives SIGNOFF PASS (`runs/lane_signoff.rst`,
+recorded in `runs/signoff.csv`). The top is placed, has its clock tree and
+is globally routed, and its detailed routing, GDS and sign-off run have not
+finished yet. The figures below come from the runs in `runs/index.rst` on the
+RTL and flow of commit `3f0560c`, four threads (eight for the top's routing).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, WNS >= 0 | lane -11.8 ps, top +19.6 ps after global placement, ideal clocks | `make place`, `3_place_summary.rpt` |
-| Lane, routed, sign-off timing | setup and hold >= 0 | +6.5 ps at SS, +2.4 ps at FF, no overflow, no DRC marker | `signoff run signoff/txs_lane.toml`, `runs/signoff.csv` |
-| Hold at FF, top | >= 0 | not judged yet (no clock tree at the top) | |
-| Configuration clock | 250 MHz | met after placement | `make place` |
-| Port budgets, both modes | 400, 450, 2000 ps; shift 2000 ps | constraints pass | `signoff run --early`, both levels |
+| Lane, routed, sign-off timing | setup and hold >= 0 | +8.2 ps at SS, +4.0 ps at FF | lane sign-off, run 8 |
+| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/txs_lane.toml` |
+| Top, after the clock tree | setup and hold >= 0 | +0.5 ps setup, hold met with 6,478 buffers | run 9, `runs/top_clock_tree.rst` |
+| Top, routed, sign-off timing | setup and hold >= 0 | not run yet | |
+| Configuration clock | 250 MHz | met after the clock tree | run 9 |
 | Throughput, eight 16x16 candidates | 520 cycles | 516 cycles | bench `+test=workload`, `bench_block_cycles` |
 | Bank read to both sums | 13 cycles | 12 | `scripts/check_latency.sh` |
 | Last bank read to record | 21 cycles | 20 | `scripts/check_latency.sh` |
 | Records against the C model | bit for bit | 79 of 79 case records, every bench run | bench `+test=case` |
-| Mutants | 26 of 30, 14 of 20 | passed, 5 survivors | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 100% and 100% (lane), passes at the top | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 19 of 20, lane 28 of 30 and 18 of 20 | `signoff run --only mutants` |
+| Control outputs after reset | never unknown | none unknown (RTL, Icarus) | `scripts/check_xprop.sh` |
+| Scan shift, every chain | passes | 2 chains of 652 (lane), 8 of 1,304 or 1,305 (top), placed | `scripts/check_scan_shift.sh` |
 | Starting utilization | 54% | 44.3% (open) | `scripts/check_floorplan.tcl` |
 | Aspect | 4:1 | 4.0 (365.04 x 91.26 um) | `flow/linnet_txs/config.mk` |
-| SLVT share | <= 25% of cells | lane 14.0%, top 7.8%, about 12% over all levels | `3_place_summary.rpt` |
 | Signal layers | M1 to M7 | M2 to M7, lane M2 to M5 | `scripts/check_floorplan.tcl` |
 | Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate), top not run | lane sign-off |
 | DRC, LVS | clean | lane clean, top not run | lane sign-off |
 
 Closed: specification, reference model and cases, RTL of every unit, the
-self-checking testbench, constraints for both modes at both levels, both
-levels placed on the designed floorplan, and the lane routed to GDS with
-setup and hold met. Open, each with its figure in `signoff/pending`: the 54%
-utilization, the lane's scan-enable slew, its clock-pin slew at TT, and its
-mutant run, which fails on the lane RTL as Yosys reads it. Not built yet:
-the top's clock tree, routing and GDS, the top's sign-off run, flat timing,
-the scan shift and four-state simulations, and the hand-off views. The RTL
-is not frozen.
+self-checking testbench, constraints for both modes at both levels, the
+lane from RTL to a signed-off GDS with its views, the top's placement and
+clock tree, the four-state reset check and the scan shift simulation (both
+in CI), coverage in CI, and the `handoff` and `signoff` targets.
+
+Open:
+
+- The top's detailed routing, GDS, IR drop, DRC and LVS and its whole
+  sign-off run. Its global route ends with 392 cells over capacity, all on
+  M6 over lanes 1 and 2, where the router counts about 3 free tracks in a
+  0.57 um cell while only the grid's straps are drawn there. The cause of
+  that reading is not found.
+- At the top, the clock gates' branches arrive 40 to 70 ps after the free
+  registers. Hold repair pays for it with 6,478 buffers, and the repair cap
+  had to be raised to 40% of the instances.
+- Flat timing of the top across the hierarchy (`scripts/check_flat_timing.sh`)
+  needs the routed top and has not run.
+- The four-state check runs on the RTL only, where Icarus reads an unknown
+  condition as false. A netlist run was not made.
+- The scan shift simulation has no delays, so it proves order and polarity,
+  not shift timing.
+- The utilization target (54%) is missed, listed in `signoff/pending`.
+- The RTL is not frozen, since the top's routed runs may still call for RTL
+  changes. The path from each lane's results through the decision unit's
+  select (16 cells) is the first candidate.
 
 ## Building and testing
 
@@ -66,16 +86,24 @@ Test command, as run by CI:
 
     bash scripts/ci.sh
 
-It checks the C model and its cases, runs the bench and its mutants through
-`signoff`, measures both latencies, places both levels, runs
-`signoff run --early` on each placed level and holds the placed databases to
-the floorplan and scan targets. It takes about 20 minutes.
+It checks the C model and its cases, runs the bench, its coverage and its
+mutants through `signoff`, measures both latencies, runs the four-state
+reset check, places both levels, runs `signoff run --early` on each placed
+level, holds the placed databases to the floorplan and scan targets and
+shifts a pattern through every chain of both placed levels. It takes about
+20 minutes.
 
 Other targets: `make -C model cases` regenerates the test cases,
 `make lane-place` and `make top-place` run the flow through global
-placement, `make lane-cts lane-grt lane-route lane-final lane-views` take the
-lane on to GDS and its views, each from the database that the stage before
-saved, and `make check-floorplan` runs the floorplan check.
+placement, `make lane-cts lane-grt lane-route lane-final lane-views` and
+`make top-cts top-grt top-route top-final top-views` take each level on to
+GDS and its views, each from the database that the stage before saved, and
+`make check-floorplan` runs the floorplan check. `make handoff` collects
+GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in
+`build/handoff/`. `make signoff` rebuilds both levels from the sources to
+GDS and runs `scripts/signoff.sh`, which runs the sign-off command on each
+level and the project's own checks (latency, four-state, scan shift on the
+routed databases, flat timing, floorplan). It takes hours.
 
 ## Layout
 
@@ -89,6 +117,6 @@ saved, and `make check-floorplan` runs the floorplan check.
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings, floorplan and power grid of each level |
 | `designs/`, `signoff/` | sign-off descriptions, configurations, locked limits, open items |
-| `scripts/` | CI, latency probe, floorplan check |
+| `scripts/` | CI, sign-off driver, latency probe, four-state check, scan shift, flat timing, floorplan check |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, interface, review table, model |
