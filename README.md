@@ -41,7 +41,7 @@ RTL and flow of commit `3f0560c`, four threads (eight for the top's routing).
 | Coverage | 90% of lines and branches | 100% and 100% (lane), passes at the top | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 19 of 20, lane 28 of 30 and 18 of 20 | `signoff run --only mutants` |
 | Control outputs after reset | never unknown | none unknown (RTL, Icarus) | `scripts/check_xprop.sh` |
-| Scan shift, every chain | passes | 2 chains of 652 (lane), 8 of 1,304 or 1,305 (top), placed | `scripts/check_scan_shift.sh` |
+| Scan shift, every chain | passes | 2 chains of 652 on the routed lane, 8 of 1,304 or 1,305 on the top after its tree | `scripts/check_scan_shift.sh` |
 | Starting utilization | 54% | 44.3% (open) | `scripts/check_floorplan.tcl` |
 | Aspect | 4:1 | 4.0 (365.04 x 91.26 um) | `flow/linnet_txs/config.mk` |
 | Signal layers | M1 to M7 | M2 to M7, lane M2 to M5 | `scripts/check_floorplan.tcl` |
