@@ -28,18 +28,29 @@ height. Over a lane only M6 runs east-west, so the lanes' and the west
 column's nets to the spine all cross lanes 1 and 2 on M6. The router gives
 those cells a capacity of 3, where a 0.57 um cell holds about 8 M6 tracks,
 and nothing is drawn on M6 there but the grid's straps every 10.8 um. The
-lanes' abstract has no M6 shape. Two checks did not move the figure:
+lanes' abstract has no M6 shape, but it keeps the lane's own M5 wiring as
+drawn obstructions.
 
-===========================================  ===============
-Change                                       M6 overflow
-===========================================  ===============
-None (adjustment 0.25 on every layer)        308
-Adjustment 0.10 on M6 and M7                 305
-Lanes' M5 obstructions removed (2 passes)    373
-===========================================  ===============
+===========================================  ===============  ===========
+Change                                       M6 resource      Overflow
+===========================================  ===============  ===========
+None (adjustment 0.25 on every layer)        536,327          368
+Adjustment 0.10 on M6 and M7                 690,140          330
+Lane abstract without its M5 obstructions    574,641          0
+===========================================  ===============  ===========
 
-The capacity is therefore not the layer adjustment nor the lanes' M5
-shapes, and the cause was not found. The top's global route now allows the
+The last row was routed from the top's DEF with a copy of the lane's LEF
+that has no M5 obstruction, two congestion iterations, in a scratch
+session. An earlier try that deleted the obstructions in the database left
+them in place and is not counted. So the global router takes capacity off
+M6 above the lanes' M5 wires, which the layer adjustment does not touch,
+and that is where every overflowing cell lies. Dropping the M5 obstructions
+from the abstract is not a fix, because the top's M5 would then short to
+the lane's wires. Two fixes are open for the next run: route the lane on M2
+to M4, so that only its supply straps stay on M5, or keep M5 in the lane
+and give the top's global router the capacity back over the lanes.
+
+Until then the top's global route allows the
 congestion and leaves the wires to the detailed router. The stock step's
 incremental reroutes after repair do not pass the allowance on and stopped
 on GRT-0232 and GRT-0116, so ``flow/linnet_txs/global_route.tcl`` routes in
