@@ -46,9 +46,15 @@ them in place and is not counted. So the global router takes capacity off
 M6 above the lanes' M5 wires, which the layer adjustment does not touch,
 and that is where every overflowing cell lies. Dropping the M5 obstructions
 from the abstract is not a fix, because the top's M5 would then short to
-the lane's wires. Two fixes are open for the next run: route the lane on M2
-to M4, so that only its supply straps stay on M5, or keep M5 in the lane
-and give the top's global router the capacity back over the lanes.
+the lane's wires.
+
+We then rebuilt the lane with signals on M2 to M4, so that only its supply
+straps would stay on M5. It placed at -24.3 ps and its global route
+overflowed by 19 on M3, the only vertical layer left to it, so that build
+was dropped and the lane stays as signed off. Open for the next run: keep
+the lane's vertical signals on M5 but confine them to a band away from the
+crossing, or give the top's global router the capacity back over the
+lanes.
 
 Until then the top's global route allows the
 congestion and leaves the wires to the detailed router. The stock step's
