@@ -58,14 +58,19 @@ Open:
 
 - The top's detailed routing, GDS, IR drop, DRC and LVS and its whole
   sign-off run. Its global route ends with 392 cells over capacity, all on
-  M6 over lanes 1 and 2, where the router counts about 3 free tracks in a
-  0.57 um cell while only the grid's straps are drawn there. The cause of
-  that reading is not found.
+  M6 over lanes 1 and 2, because the global router takes M6 capacity off
+  above the lanes' M5 wiring in their abstract; without those obstructions
+  the same top routes with no overflow (`runs/top_route.rst`). A lane with
+  signals on M2 to M4 overflowed on M3, so the fix is still open. Detailed
+  routing of the current top was started and was still reducing its DRC
+  markers (14,294, 3,010, 2,533 after the first three passes) when the
+  session's runs stopped.
 - At the top, the clock gates' branches arrive 40 to 70 ps after the free
   registers. Hold repair pays for it with 6,478 buffers, and the repair cap
   had to be raised to 40% of the instances.
-- Flat timing of the top across the hierarchy (`scripts/check_flat_timing.sh`)
-  needs the routed top and has not run.
+- Flat timing of the top across the hierarchy (`scripts/check_flat_timing.sh`,
+  OpenSTA with both levels' netlists and SPEFs) needs the routed top and has
+  not run on it. It fails when an input is missing.
 - The four-state check runs on the RTL only, where Icarus reads an unknown
   condition as false. A netlist run was not made.
 - The scan shift simulation has no delays, so it proves order and polarity,
