@@ -81,8 +81,19 @@ Hold WNS, FF                      -63.6 ps
 Wire length                       343,968 um
 ================================  =====================
 
-Detailed routing started from this database. Its first pass left 14,294
-markers.
+Detailed routing started from this database on eight threads. It was
+stopped with the session, late in its fifth pass, so this run has no
+routed database.
+
+=======  ========  ===============
+Pass     Markers   Time in pass
+=======  ========  ===============
+0        14,294    about 30 min
+1        3,010     about 32 min
+2        2,533     about 25 min
+3        359       about 20 min
+4        156       at 90%, stopped
+=======  ========  ===============
 
 After this run, ``global_route.tcl`` reads the project's SDC again after
 loading, as the tree step does, so that its report gives the figures

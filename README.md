@@ -62,9 +62,10 @@ Open:
   above the lanes' M5 wiring in their abstract; without those obstructions
   the same top routes with no overflow (`runs/top_route.rst`). A lane with
   signals on M2 to M4 overflowed on M3, so the fix is still open. Detailed
-  routing of the current top was started and was still reducing its DRC
-  markers (14,294, 3,010, 2,533 after the first three passes) when the
-  session's runs stopped.
+  routing of the current top was started on eight threads and was still
+  reducing its markers (14,294, 3,010, 2,533 and 359 after the first four
+  passes, about 156 late in the fifth, 2 h 10 min in) when the session's
+  runs stopped, so the top has no GDS yet.
 - At the top, the clock gates' branches arrive 40 to 70 ps after the free
   registers. Hold repair pays for it with 6,478 buffers, and the repair cap
   had to be raised to 40% of the instances.
