@@ -121,7 +121,7 @@ top-grt: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_1_grt.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-final: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-finish do-gds
 
 $(TOP_RESULTS)/3_place.odb:

@@ -52,7 +52,7 @@ switch $level {
   }
   linnet_txs {
     set top_signal_layer M7
-    set supply_layers {M1 M2 M5 M6 M8 M9}
+    set supply_layers {M1 M2 M5 M6 M7 M8 M9}
     set pin_rules {{coef_* north M5} {dec_* south M5} {* west M4}}
     set utilization_range {0.35 0.70}
     set chain_count 8

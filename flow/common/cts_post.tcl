@@ -18,6 +18,12 @@ proc arrival_ps {pin} {
   return $latest
 }
 
+# A level may balance its leaves before the macros are hung on the tree
+# (the top does, flow/linnet_txs/cts_balance.tcl).
+if {[info exists ::env(CTS_BALANCE_TCL)]} {
+  source $::env(CTS_BALANCE_TCL)
+}
+
 # Register arrival
 # Arrivals are read off the timing graph, which must be up to date first.
 sta::worst_slack_cmd max

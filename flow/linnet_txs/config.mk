@@ -15,7 +15,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(LANE_VIEWS)/txs_lane.lef
+                         $(LANE_VIEWS)/txs_lane_top.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(LANE_VIEWS)/txs_lane_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
@@ -28,6 +28,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
                            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                            $(LANE_VIEWS)/txs_lane_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The lanes' layout comes from the lane's routed GDS.
+export ADDITIONAL_GDS = $(TXS_ROOT)/build/flow/txs_lane/results/asap7/txs_lane/base/6_final.gds
 
 # Synthesis
 # The lane is read from its Liberty view and stays a black box, so its own
@@ -57,6 +59,7 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TXS_LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TXS_LEVEL_DIR)/pdn_post.tcl
 
 # Placement
 # Scan chains are stitched by location once the cells have a place.
@@ -77,6 +80,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
                   -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL = $(TXS_FLOW)/common/cts_pre.tcl
 export POST_CTS_TCL = $(TXS_FLOW)/common/cts_post.tcl
+export CTS_BALANCE_TCL = $(TXS_LEVEL_DIR)/cts_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TXS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
@@ -87,12 +91,11 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(TXS_LEVEL_DIR)/final_pre.tcl
 
 # Global route
-# Over lanes 1 and 2 the global router gives M6 about 3 tracks in a 0.57 um
-# cell where 8 are free, whatever the layer adjustment, and it ends with
-# about 300 cells one or two wires over. Nothing is drawn on M6 there but
-# the grid's straps, so the detailed router is left to spread those wires.
+# flow/linnet_txs/global_route.tcl routes, repairs on the global routes
+# and reroutes, reading the project's SDC again (see there). With the
+# lanes' M5 closed by a routing obstruction in place of the abstract's M5
+# obstructions, the global router no longer takes M6 capacity off over the
+# lanes (flow/common/views.tcl). Congestion is still allowed, so that a
+# few cells over capacity are left to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
-# The stock step's incremental reroutes do not take that allowance and stop
-# on the same cells (GRT-0232, GRT-0116), so flow/linnet_txs/global_route.tcl
-# routes once, and repair waits for the routed database.

@@ -1,10 +1,9 @@
 # linnet_txs power grid
 
 # The block's mesh and supply pins are on M8 and M9. Below them power uses
-# only the M1 and M2 followpins, sparse M5 straps that cross the followpins
-# and the banks' M4 supply bars, sparse M6 straps that join M5 and the
-# lanes' M5 supply pins to the mesh, and via stacks through M7 and M8.
-# Signals keep M2 to M7.
+# the M1 and M2 followpins, sparse M5 straps that cross the followpins and
+# the banks' M4 supply bars, M6 straps that join M5 and the lanes' M5
+# supply pins, and M7 straps that join M6 to M8. Signals keep M2 to M7.
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -14,23 +13,37 @@ set_voltage_domain -power VDD -ground VSS
 
 # Standard cell rows and mesh
 # M5 and M6 pairs every 10.8 um take under 4% of either layer's tracks.
-# The lanes' M5 straps block the top's M5 over them, while M6 runs on
-# across the lanes and lands on their pins.
+# The lanes' M5 straps and the routing obstruction over them block the
+# top's M5 there, while M6 runs on across the lanes and lands on their pins.
+#
+# Each lane draws about 15 mW through its M5 pins. The first grid joined
+# M6 to the mesh only by stacks where M9 crossed it, every 21.6 um, and
+# M6 (0.38 ohm a square) carried each lane's current up to 17 um sideways:
+# the whole sign-off run read 4.1% of drop on VDD at the lanes, against 2%.
+# Its stacks also drew M7 landings 1.6 um wide, over M7's 0.64 um limit.
+# Now M7 straps every 2.7 um join M6 to M8 at short steps, with no wide
+# landing. Supply analysis puts a block's current on its pins' nodes
+# nearest its centre line (y = 45.648 um for every lane), so the M6 pairs
+# are offset to cross the lanes on that line. Lanes alone, on the placed
+# floorplan: 28.8 mV with the first grid, 18.4 mV with M7 every 5.4 um,
+# and with M7 (0.288 um) every 2.7 um and the offset 8.6 mV on VDD and
+# 9.4 mV on VSS (1.2% and 1.3%).
 define_pdn_grid -name block -pins {M8 M9}
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.794
+add_pdn_stripe -grid block -layer M7 -width 0.288 -spacing 0.16 -pitch 2.7 -offset 1.08
+add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}
 
-# M6 and M8 both run east-west, so M6 reaches the mesh by via stacks up to
-# M9. The default via arrays above M6 break the cut spacing rules, so the
-# cut pitch is set by hand on those stacks and between M8 and M9.
-add_pdn_connect -grid block -layers {M6 M9} -cut_pitch {0.114 0.114}
+# Cuts above M6 stand 0.08 um apart (V6 and V7 spacing) and 0.114 um
+# between M8 and M9, since the default via arrays break the cut spacing.
+add_pdn_connect -grid block -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid block -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Banks
