@@ -421,10 +421,20 @@ Power and clock
 ---------------
 
 The supply mesh and the block's supply pins are on M8 and M9 (1.6 um
-straps at 21.6 um). Below them power uses the M1 and M2 followpins, pairs
-of M5 and M6 straps every 10.8 um, and via stacks. The lane's supply pins
-are its own M5 straps. ``core_clk`` enters on the west edge and runs over
-lanes 0 and 1 to the spine.
+straps, M8 every 10.8 um, M9 every 21.6 um). Below them power uses the M1
+and M2 followpins, pairs of M5 and M6 straps every 10.8 um, and at the top
+0.288 um M7 straps every 2.7 um that join M6 to M8. The plan had M6 reach
+the mesh by via stacks alone; those stacks drew 1.6 um M7 landings over
+M7's 0.64 um width limit and fed each lane through up to 17 um of M6, for
+4.1% of drop at the lanes in the first whole sign-off run, so M7 straps
+replace them. The M6 pairs are offset to cross the lanes on their centre
+line, where the drop analysis puts a block's current. The lane's supply
+pins are its own M5 straps. The top closes M5 over each lane with a
+routing obstruction and reads the lane's abstract without its M5
+obstructions, because the global router takes M6 capacity off above a
+block's own M5 obstructions; the hand-off abstract keeps them.
+``core_clk`` enters on the west edge and runs over lanes 0 and 1 to the
+spine.
 
 Both levels have a tree of ``BUFx12f`` buffers for their registers. The
 memories' and lanes' clock pins are taken off the clock net before the tree
@@ -439,4 +449,7 @@ it at 246 ps.
 
 In the lane, the registers' arrivals lie within 13 ps. At the top, the
 branches below the clock gates arrive 40 to 70 ps after the free
-registers, and hold repair pays for that skew with about 6,500 buffers.
+registers. After the tree, each leaf that feeds only free registers and
+arrives more than 45 ps before the 95th percentile of the registers'
+arrivals gets clock buffers in series at its root, which narrows the
+spread that hold repair and the port-register skew limit see.

@@ -5,7 +5,7 @@ Every run is at the slow corner, four threads, but for the top's routing on
 eight. Runs 1 to 6 have ideal clocks, and their hold is the unrepaired
 figure before a clock tree. Runs 7 and 8 give the sign-off's own figures on
 the routed lane (hold at the fast corner). Runs 9 and 10 are the flow's
-figures, the top's cell area counting the lanes' abstracts as macros. Overflow and DRC stay empty until
+figures, run 11 the sign-off's (hold at its worst corner, SS) on a layout that was then dropped, the top's cell area counting the lanes' abstracts as macros. Overflow and DRC stay empty until
 a run reaches global and detailed routing.
 
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
@@ -21,6 +21,7 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 8      txs_lane    GDS, sign-off        +8.2      0          +4.0     0         0      1,549 um2    ``lane_signoff.rst``
 9      linnet_txs  clock tree           +0.5      0          +10.0    not run   n/a    19,138 um2   ``top_clock_tree.rst``
 10     linnet_txs  global route         +12.5     0          -63.6    392       n/a    19,138 um2   ``top_route.rst``
+11     linnet_txs  GDS, sign-off        -166.2    -5,754.6   -290.4   392       1      19,613 um2   ``top_first_signoff.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -32,4 +33,5 @@ spine that were not committed.
 
 Runs 8 to 10 are the RTL of commit ``793c7e3``. Run 8 is the lane on the
 flow of commit ``a9bd218``, runs 9 and 10 the top on the flows of commits
-``5857c70`` and ``3f0560c``.
+``5857c70`` and ``3f0560c``. Run 11 routes run 10's database; its DRC
+column counts the detailed router's last markers.

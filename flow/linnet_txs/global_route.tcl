@@ -11,6 +11,13 @@ set ::clock_tree_built 1
 source $::env(TXS_SDC)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
+# Port buffers first, so that their nets get global routes with the rest
+source $::env(TXS_LEVEL_DIR)/port_buffers.tcl
+if {[txs_port_buffers] > 0} {
+  global_connect
+  detailed_placement
+}
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -22,15 +29,25 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Repair
+# Repair, in the stock step's order
 # Sign-off's slew limit is 320 ps; the repair aims 20 ps under it.
-global_route -start_incremental
-source $::env(TXS_LEVEL_DIR)/port_buffers.tcl
-txs_port_buffers
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 set_max_transition 300 [current_design]
 repair_design -slew_margin 0 -cap_margin 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion \
