@@ -6,6 +6,9 @@ NUM_CORES ?= 4
 # The top's routing stages run on eight threads, and results repeat only at
 # the same count.
 TOP_ROUTE_CORES ?= 8
+# Detailed routing of the top (about four hours on eight threads) runs on
+# twelve, and repeats only at that count.
+TOP_DRT_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's
 # command line. DFFHQx4 is the only flop with Q, and it has no scan twin.
@@ -119,7 +122,7 @@ top-grt: $(TOP_RESULTS)/4_cts.odb
 		RUN_SCRIPT=$(CURDIR)/flow/linnet_txs/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 top-route: $(TOP_RESULTS)/5_1_grt.odb
-	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,linnet_txs) NUM_CORES=$(TOP_DRT_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-finish do-gds
