@@ -107,6 +107,17 @@ set read_core [get_cells {u_bridge_core.ack_read_data*}]
 set_max_delay 1000 -ignore_clock_latency -from $read_core -to [get_clocks cfg_clk]
 set_false_path -hold -from $read_core -to [get_clocks cfg_clk]
 
+# Scan lockup latches
+# Each lockup latch sits where a chain passes from cfg_clk to core_clk, and
+# drives only the SI pin of the next flop in its chain. With scan_en held at
+# 0 no scan multiplexer selects SI, so the latch's output reaches no state
+# in functional mode, whatever the two clocks' phase. The latches exist only
+# in the scan netlist, hence the test.
+set lockups [get_cells -quiet {scan_lockup_*}]
+if {[llength $lockups] > 0} {
+  set_false_path -from $lockups
+}
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
