@@ -111,11 +111,14 @@ set_false_path -hold -from $read_core -to [get_clocks cfg_clk]
 # Each lockup latch sits where a chain passes from cfg_clk to core_clk, and
 # drives only the SI pin of the next flop in its chain. With scan_en held at
 # 0 no scan multiplexer selects SI, so the latch's output reaches no state
-# in functional mode, whatever the two clocks' phase. The latches exist only
-# in the scan netlist, hence the test.
+# in functional mode, whatever the two clocks' phase. As at the bridge, the
+# wire is bounded to 1000 ps and hold, which has no meaning between the two
+# clocks, is dropped. The latches exist only in the scan netlist, hence the
+# test.
 set lockups [get_cells -quiet {scan_lockup_*}]
 if {[llength $lockups] > 0} {
-  set_false_path -from $lockups
+  set_max_delay 1000 -ignore_clock_latency -from $lockups -to [get_clocks core_clk]
+  set_false_path -hold -from $lockups -to [get_clocks core_clk]
 }
 
 # Derates
