@@ -18,6 +18,7 @@ LANE_WORK := $(BUILD)/txs_lane
 TOP_WORK := $(BUILD)/linnet_txs
 LANE_RESULTS := $(LANE_WORK)/results/asap7/txs_lane/base
 TOP_RESULTS := $(TOP_WORK)/results/asap7/linnet_txs/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/linnet_txs/base
 LANE_VIEWS := $(LANE_WORK)/views
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -31,7 +32,7 @@ openroad_batch = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-report lane-image
 .PHONY: lane-cts lane-grt lane-route lane-final
 .PHONY: top-synth top-floorplan top-place top-report top-image top-broadcast
-.PHONY: top-cts top-grt top-route top-final top-views handoff signoff
+.PHONY: top-cts top-grt top-route top-eco top-final top-views handoff signoff
 .PHONY: check-floorplan place clean-flow
 
 # Lane partition
@@ -123,6 +124,18 @@ top-grt: $(TOP_RESULTS)/4_cts.odb
 
 top-route: $(TOP_RESULTS)/5_1_grt.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_DRT_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Detailed-route ECO: the nets on the router's last markers are routed again
+# (flow/linnet_txs/eco_route.tcl), and 5_route.odb, the stock step's copy of
+# 5_3_fillcell.odb, is replaced. Run after top-route. It is not yet part of
+# 'make signoff', since it has not run to its end on the top.
+top-eco: $(TOP_RESULTS)/5_3_fillcell.odb
+	$(call orfs,linnet_txs) NUM_CORES=$(TOP_DRT_CORES) run \
+		RUN_SCRIPT=$(CURDIR)/flow/linnet_txs/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+		ECO_IN_DB=$(TOP_RESULTS)/5_3_fillcell.odb \
+		ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
+		ECO_OUT_DB=$(TOP_RESULTS)/5_route.odb \
+		ECO_OUT_DRC=$(TOP_REPORTS)/5_4_eco_drc.rpt
 
 top-final: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-finish do-gds
