@@ -22,6 +22,7 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 9      linnet_txs  clock tree           +0.5      0          +10.0    not run   n/a    19,138 um2   ``top_clock_tree.rst``
 10     linnet_txs  global route         +12.5     0          -63.6    392       n/a    19,138 um2   ``top_route.rst``
 11     linnet_txs  GDS, sign-off        -166.2    -5,754.6   -290.4   392       1      19,613 um2   ``top_first_signoff.rst``
+12     linnet_txs  GDS, sign-off        -33.0     -51.5      +4.4     0         4      19,677 um2   ``top_rebuild.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -34,4 +35,7 @@ spine that were not committed.
 Runs 8 to 10 are the RTL of commit ``793c7e3``. Run 8 is the lane on the
 flow of commit ``a9bd218``, runs 9 and 10 the top on the flows of commits
 ``5857c70`` and ``3f0560c``. Run 11 routes run 10's database; its DRC
-column counts the detailed router's last markers.
+column counts the detailed router's last markers. Run 12 rebuilds the top
+from synthesis on the lane of run 8, on the flow of commit ``c67abd5``
+(detailed routing on twelve threads) with the sign-off constraints of
+commit ``8534bdf``; its figures are the sign-off's, hold at FF.

@@ -36,10 +36,10 @@ gds = "build/flow/txs_lane/results/asap7/txs_lane/base/6_final.gds"
 lib = { slow = "build/flow/txs_lane/views/txs_lane_slow.lib", fast = "build/flow/txs_lane/views/txs_lane_fast.lib", typical = "build/flow/txs_lane/views/txs_lane_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "gen_lane*/scan_in*"]
+hold = { scan_en = 0, "gen_lane*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after global placement; the top's chains pass through the lanes' scan pins, which synthesis ties"
+reason = "scan flops are swapped in and chains stitched after global placement; the top's chains pass through the lanes' scan_in pins, which synthesis ties to 0 and which carry no data while scan_en is 0"
 
 [[crossing]]
 scheme = "reset"

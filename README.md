@@ -13,6 +13,8 @@ the south edge.
 
 ![Placed top level: lanes in blue, banks in orange, spine logic in the middle](runs/linnet_txs_place.png)
 
+![Routed top level, every drawn layer of the GDS (run 12)](runs/linnet_txs_route.png)
+
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
 review table in `doc/design_review.rst` and the
@@ -21,19 +23,34 @@ reference model in `doc/model.rst`.
 ## Status
 
 The design is **not signed off**. The lane signs off on its own: its whole
-sign-off run on the routed lane gives SIGNOFF PASS (`runs/lane_signoff.rst`,
-recorded in `runs/signoff.csv`). The top is placed, has its clock tree and
-is globally routed, and its detailed routing, GDS and sign-off run have not
-finished yet. The figures below come from the runs in `runs/index.rst` on the
-RTL and flow of commit `3f0560c`, four threads (eight for the top's routing).
+sign-off run on the routed lane gives SIGNOFF PASS (run 8,
+`runs/lane_signoff.rst`, recorded in `runs/signoff.csv`). The top has been
+rebuilt on the signed-off lane and routed to GDS (run 12,
+`runs/top_rebuild.rst`), and its whole sign-off run fails on five checks (slack, electrical,
+routing, drc, lvs), each miss listed in `signoff/pending` with its
+figure. The run's equiv and rtl errors came from a configuration entry,
+now fixed (`runs/top_rebuild.rst`).
+
+**RTL freeze: commit `793c7e3`.** Both levels of runs 8 and 12 are built from
+it. From here an RTL change needs a reason from a report, a review finding
+or a failing test, and names it in its commit.
+
+The figures below come from the runs in `runs/index.rst`: the lane's from
+run 8 (RTL `793c7e3`, flow of commit `a9bd218`, four threads), the top's
+from run 12 (RTL `793c7e3`, flow of commit `c67abd5`, eight threads and
+twelve for detailed routing, sign-off constraints of commit `8534bdf`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Lane, routed, sign-off timing | setup and hold >= 0 | +8.2 ps at SS, +4.0 ps at FF | lane sign-off, run 8 |
-| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/txs_lane.toml` |
-| Top, after the clock tree | setup and hold >= 0 | +0.5 ps setup, hold met with 6,478 buffers | run 9, `runs/top_clock_tree.rst` |
-| Top, routed, sign-off timing | setup and hold >= 0 | not run yet | |
-| Configuration clock | 250 MHz | met after the clock tree | run 9 |
+| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/txs_lane.toml`, run 8 |
+| Top, routed, sign-off timing | setup and hold >= 0 | setup -33.0 ps at SS (5 endpoints, open), hold met at every corner | run 12 sign-off |
+| Top, flat timing across the lanes | setup and hold >= 0 | func slow setup -32.99 ps (open), hold +0.80 ps at fast; shift passes | `scripts/check_flat_timing.sh`, run 12 |
+| Top, detailed routing | no markers | 4 M5 shorts through the lanes' obstruction (open) | run 12, 59 passes, 5 h 13 min |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate), top passes | run 12 sign-off `ir` |
+| DRC, LVS | clean | lane clean; top 2 M5.S.1 markers in lane 2 and one short group (the routing shorts), open | run 12 sign-off |
+| Clock port skew | 50 ps | passes | run 12 sign-off `clocks` |
+| Configuration clock | 250 MHz | met | run 12 sign-off |
 | Throughput, eight 16x16 candidates | 520 cycles | 516 cycles | bench `+test=workload`, `bench_block_cycles` |
 | Bank read to both sums | 13 cycles | 12 | `scripts/check_latency.sh` |
 | Last bank read to record | 21 cycles | 20 | `scripts/check_latency.sh` |
@@ -41,45 +58,39 @@ RTL and flow of commit `3f0560c`, four threads (eight for the top's routing).
 | Coverage | 90% of lines and branches | 100% and 100% (lane), passes at the top | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 27 of 30 and 19 of 20, lane 28 of 30 and 18 of 20 | `signoff run --only mutants` |
 | Control outputs after reset | never unknown | none unknown (RTL, Icarus) | `scripts/check_xprop.sh` |
-| Scan shift, every chain | passes | 2 chains of 652 on the routed lane, 8 of 1,304 or 1,305 on the top after its tree | `scripts/check_scan_shift.sh` |
+| Scan shift, every chain | passes | 2 chains of 652 on the routed lane, 8 chains on the routed top (run 12) | `scripts/check_scan_shift.sh` |
 | Starting utilization | 54% | 44.3% (open) | `scripts/check_floorplan.tcl` |
 | Aspect | 4:1 | 4.0 (365.04 x 91.26 um) | `flow/linnet_txs/config.mk` |
 | Signal layers | M1 to M7 | M2 to M7, lane M2 to M5 | `scripts/check_floorplan.tcl` |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate), top not run | lane sign-off |
-| DRC, LVS | clean | lane clean, top not run | lane sign-off |
 
-Closed: specification, reference model and cases, RTL of every unit, the
-self-checking testbench, constraints for both modes at both levels, the
-lane from RTL to a signed-off GDS with its views, the top's placement and
-clock tree, the four-state reset check and the scan shift simulation (both
-in CI), coverage in CI, and the `handoff` and `signoff` targets.
+Closed: specification, reference model and cases, RTL of every unit (frozen),
+the self-checking testbench, constraints for both modes at both levels, the
+lane from RTL to a signed-off GDS with its views (one corner a session, from
+the routed database), the top from RTL to GDS on the lane's views with eight
+balanced scan chains through the lanes, the four-state reset check and the
+scan shift simulation (both in CI), coverage in CI, the whole sign-off run of
+each level on its routed database, and the `handoff` and `signoff` targets.
 
-Open:
+Open (each sign-off miss stands in `signoff/pending` with its figure):
 
-- The top's detailed routing, GDS, IR drop, DRC and LVS and its whole
-  sign-off run. Its global route ends with 392 cells over capacity, all on
-  M6 over lanes 1 and 2, because the global router takes M6 capacity off
-  above the lanes' M5 wiring in their abstract; without those obstructions
-  the same top routes with no overflow (`runs/top_route.rst`). A lane with
-  signals on M2 to M4 overflowed on M3, so the fix is still open. Detailed
-  routing of the current top was started on eight threads and was still
-  reducing its markers (14,294, 3,010, 2,533 and 359 after the first four
-  passes, about 156 late in the fifth, 2 h 10 min in) when the session's
-  runs stopped, so the top has no GDS yet.
-- At the top, the clock gates' branches arrive 40 to 70 ps after the free
-  registers. Hold repair pays for it with 6,478 buffers, and the repair cap
-  had to be raised to 40% of the instances.
-- Flat timing of the top across the hierarchy (`scripts/check_flat_timing.sh`,
-  OpenSTA with both levels' netlists and SPEFs) needs the routed top and has
-  not run on it. It fails when an input is missing.
+- The top's setup at SS: -33.0 ps on 5 endpoints from the bridge's access
+  address to the register file's read data (sign-off and flat timing
+  agree). Two repair buffers are 1.2 and 0.4 ps over the 320 ps slew limit.
+  Both are for an ECO on the routed database.
+- Four M5 shorts: wires of the top to lanes 0 and 3 cross lanes 1 and 2 on
+  M6 and drop through the lanes' M5 where the top's M6 supply pair covers
+  the lanes' centre line (`runs/top_rebuild.rst`). LVS sees them as one
+  short group. The ECO stage (`make top-eco`) that routes such nets again
+  has not yet run to its end; its test took 26 minutes for a first pass.
+- Two M5.S.1 markers inside lane 2, read on the 74 windows that the deck
+  draws; their cause is not read yet.
+- The top's detailed routing takes five hours on twelve threads, no faster
+  than on eight.
 - The four-state check runs on the RTL only, where Icarus reads an unknown
   condition as false. A netlist run was not made.
 - The scan shift simulation has no delays, so it proves order and polarity,
   not shift timing.
 - The utilization target (54%) is missed, listed in `signoff/pending`.
-- The RTL is not frozen, since the top's routed runs may still call for RTL
-  changes. The path from each lane's results through the decision unit's
-  select (16 cells) is the first candidate.
 
 ## Building and testing
 
@@ -104,12 +115,17 @@ Other targets: `make -C model cases` regenerates the test cases,
 placement, `make lane-cts lane-grt lane-route lane-final lane-views` and
 `make top-cts top-grt top-route top-final top-views` take each level on to
 GDS and its views, each from the database that the stage before saved, and
-`make check-floorplan` runs the floorplan check. `make handoff` collects
+`make check-floorplan` runs the floorplan check. `make top-eco`, run between
+`top-route` and `top-final`, routes the nets on the detailed router's last
+markers again (`flow/linnet_txs/eco_route.tcl`); it is not yet part of
+`make signoff`. `$PYTHON_EXE scripts/gds_image.py GDS PNG WIDTH` draws a
+GDS for the run records. `make handoff` collects
 GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in
 `build/handoff/`. `make signoff` rebuilds both levels from the sources to
 GDS and runs `scripts/signoff.sh`, which runs the sign-off command on each
 level and the project's own checks (latency, four-state, scan shift on the
-routed databases, flat timing, floorplan). It takes hours.
+routed databases, flat timing, floorplan). It takes about seven hours, five
+of them in the top's detailed routing.
 
 ## Layout
 
