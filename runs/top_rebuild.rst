@@ -128,8 +128,20 @@ Sign-off
 The equiv and rtl errors were the configuration's: ``[[inserted]]`` names
 ports, and the lanes' scan pins are macro inputs. They are now held at 0
 beside ``scan_en`` (what synthesis ties them to, and they carry no data
-while ``scan_en`` is 0), and equiv passes on this database
-(``signoff run signoff/linnet_txs.toml --only equiv,rtl``, 6 of 6 items).
+while ``scan_en`` is 0), and both pass on this database
+(``signoff run signoff/linnet_txs.toml --only equiv,rtl``: equiv 6 of 6
+items, rtl 6 of 6).
+
+The two M5.S.1 markers lie between the lane's own M5 wire at x 240.416 to
+240.44 um and a supply stripe of the top's M5 grid at x 240.456 to 240.576,
+which runs over lane 2 from y 1.9 to 88.6 um (read from the GDS). The top's
+grid draws its M5 stripes over the lanes, since the abstract that the top
+reads has no M5 obstruction and the M5 routing obstruction over each lane
+is made after the grid (``flow/linnet_txs/pdn_post.tcl``); the routed
+database has 18 such stripe segments over the lanes. The deck drew 74 of
+the die's 370 windows, so more markers of this kind are likely. The next
+build makes the obstruction before the grid so that the stripes stop at
+each lane.
 
 Against run 11, the lockup latch's hold miss, the port skew (79 ps then),
 the IR drop (4.12% then), the stale-abstract LEF differences, the

@@ -28,8 +28,8 @@ sign-off run on the routed lane gives SIGNOFF PASS (run 8,
 rebuilt on the signed-off lane and routed to GDS (run 12,
 `runs/top_rebuild.rst`), and its whole sign-off run fails on five checks (slack, electrical,
 routing, drc, lvs), each miss listed in `signoff/pending` with its
-figure. The run's equiv and rtl errors came from a configuration entry,
-now fixed (`runs/top_rebuild.rst`).
+figure. The run's equiv and rtl errors came from a configuration entry;
+with it fixed both pass on the same database (`runs/top_rebuild.rst`).
 
 **RTL freeze: commit `793c7e3`.** Both levels of runs 8 and 12 are built from
 it. From here an RTL change needs a reason from a report, a review finding
@@ -83,7 +83,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   short group. The ECO stage (`make top-eco`) that routes such nets again
   has not yet run to its end; its test took 26 minutes for a first pass.
 - Two M5.S.1 markers inside lane 2, read on the 74 windows that the deck
-  draws; their cause is not read yet.
+  draws: the top's M5 supply stripes run over the lanes (18 segments),
+  beside the lanes' own M5 wires, because the M5 obstruction over each lane
+  is made after the grid. The fix is to make it before the grid, which
+  needs the top built again from its floorplan.
 - The top's detailed routing takes five hours on twelve threads, no faster
   than on eight.
 - The four-state check runs on the RTL only, where Icarus reads an unknown
