@@ -28,7 +28,7 @@ name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
 # The top is built with the lane's abstract without its M5 obstructions and
-# closes M5 over each lane with a routing obstruction (flow/linnet_txs/pdn_post.tcl).
+# closes M5 over each lane with a routing obstruction (flow/linnet_txs/lane_m5_obstruction.tcl).
 [[macro]]
 name = "txs_lane"
 lef = "build/flow/txs_lane/views/txs_lane_top.lef"

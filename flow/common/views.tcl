@@ -85,7 +85,7 @@ if {$corner eq "slow"} {
   # overflowed on M6 over lanes 1 and 2 (392 cells), and without it, none.
   # The top therefore reads this copy, which leaves the M5 obstructions
   # out, and puts one routing obstruction on M5 over each whole lane
-  # (flow/linnet_txs/pdn_post.tcl), so that no top wire meets the lane's
+  # (flow/linnet_txs/lane_m5_obstruction.tcl), so that no top wire meets the lane's
   # M5. The hand-off keeps the full abstract.
   if {$cell eq "txs_lane"} {
     set lines [split $text \n]

@@ -59,7 +59,6 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TXS_LEVEL_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TXS_LEVEL_DIR)/pdn_post.tcl
 
 # Placement
 # Scan chains are stitched by location once the cells have a place.

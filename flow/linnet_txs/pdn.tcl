@@ -6,6 +6,9 @@
 # supply pins, and M7 straps that join M6 to M8. Signals keep M2 to M7.
 
 # Supplies
+# M5 over each lane belongs to the lane: close it before the grid is drawn.
+source [file join [file dirname [info script]] lane_m5_obstruction.tcl]
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

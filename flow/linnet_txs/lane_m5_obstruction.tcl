@@ -1,4 +1,8 @@
-# After the grid: M5 is closed to the top's wires over each lane
+# Before the grid: M5 is closed to the top's wires over each lane
+#
+# Sourced by pdn.tcl ahead of the grid, so that the top's M5 supply stripes
+# also stop at each lane. Made after the grid (run 12), it left 18 stripe
+# segments over the lanes beside the lanes' own M5 wires (M5.S.1).
 #
 # The top reads the lane's abstract without its M5 obstructions
 # (txs_lane_top.lef, written with the views), because the global router
