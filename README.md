@@ -85,8 +85,10 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
 - Two M5.S.1 markers inside lane 2, read on the 74 windows that the deck
   draws: the top's M5 supply stripes run over the lanes (18 segments),
   beside the lanes' own M5 wires, because the M5 obstruction over each lane
-  is made after the grid. The fix is to make it before the grid, which
-  needs the top built again from its floorplan.
+  is made after the grid. The flow now makes it before the grid (commit
+  `7dc7dc1`); on run 12's floorplan that leaves no stripe over a lane and
+  keeps all 504 vias to the lanes' supply pins, but the top has not been
+  built again on it.
 - The top's detailed routing takes five hours on twelve threads, no faster
   than on eight.
 - The four-state check runs on the RTL only, where Icarus reads an unknown
