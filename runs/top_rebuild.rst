@@ -149,6 +149,25 @@ crossings and the M7.W.2 markers are gone. Hold is met at every corner in
 both modes. The LVS short is the routing shorts seen from the lanes' side:
 the top's four M5 wires touch the lanes' M5 supply straps and signal wires.
 
+The setup miss is the register file's read path. From the sign-off's
+report at SS, worst path:
+
+.. code-block:: text
+
+   u_bridge_core.access_address[1]/QN    0.4006
+   place4938 (BUFx3, fanout 19)          0.4462
+   _28319_ (OR3x1, 19.9 fF, slew 307 ps) 0.7004   +162.5 ps
+   place4135 (BUFx5, fanout 26)          0.8039
+   _28325_ (OA33x2), five AND4x1 in series, OA21x2, AOI21x1
+   u_regfile.access_read_data[11]/D      1.2976   slack -0.0330
+
+One OR3x1 of the address decode drives 19.9 fF of routed wire and six loads
+and takes 162 ps; global route had timed the same path with 10 ps to spare.
+The five AND4x1 in series are the read select. Upsizing that gate and
+its buffer by an ECO on the routed database is the first step; the read
+path has a whole cycle in the bridge's protocol to spare, so a register
+on the decoded address is the RTL change if the ECO falls short.
+
 The project's checks on the same database:
 
 .. code-block:: text
