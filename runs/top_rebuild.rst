@@ -164,9 +164,10 @@ report at SS, worst path:
 One OR3x1 of the address decode drives 19.9 fF of routed wire and six loads
 and takes 162 ps; global route had timed the same path with 10 ps to spare.
 The five AND4x1 in series are the read select. Upsizing that gate and
-its buffer by an ECO on the routed database is the first step; the read
-path has a whole cycle in the bridge's protocol to spare, so a register
-on the decoded address is the RTL change if the ECO falls short.
+its buffer by an ECO on the routed database is the first step. If that
+falls short, a register on the decoded address is the RTL change to weigh,
+once the bridge's read timing in the specification has been checked for
+the extra cycle.
 
 The project's checks on the same database:
 
