@@ -143,8 +143,9 @@ the die's 370 windows, so more markers of this kind are likely. The next
 build makes the obstruction before the grid so that the stripes stop at
 each lane.
 
-Against run 11, the lockup latch's hold miss, the port skew (79 ps then),
-the IR drop (4.12% then), the stale-abstract LEF differences, the
+Against run 11, the lockup latch's hold miss, the port skew (28.2 ps at SS
+now, 79 ps then), the IR drop (1.46% VDD and 1.62% VSS now, fed at the 17
+M9 pin shapes of each rail; 4.12% then), the stale-abstract LEF differences, the
 crossings and the M7.W.2 markers are gone. Hold is met at every corner in
 both modes. The LVS short is the routing shorts seen from the lanes' side:
 the top's four M5 wires touch the lanes' M5 supply straps and signal wires.

@@ -47,9 +47,9 @@ twelve for detailed routing, sign-off constraints of commit `8534bdf`).
 | Top, routed, sign-off timing | setup and hold >= 0 | setup -33.0 ps at SS (5 endpoints, open), hold met at every corner | run 12 sign-off |
 | Top, flat timing across the lanes | setup and hold >= 0 | func slow setup -32.99 ps (open), hold +0.80 ps at fast; shift passes | `scripts/check_flat_timing.sh`, run 12 |
 | Top, detailed routing | no markers | 4 M5 shorts through the lanes' obstruction (open) | run 12, 59 passes, 5 h 13 min |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate), top passes | run 12 sign-off `ir` |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate), top 1.46% VDD and 1.62% VSS, fed at its 17 M9 pin shapes a rail | run 12 sign-off `ir` |
 | DRC, LVS | clean | lane clean; top 2 M5.S.1 markers in lane 2 and one short group (the routing shorts), open | run 12 sign-off |
-| Clock port skew | 50 ps | passes | run 12 sign-off `clocks` |
+| Clock port skew | 50 ps | 28.2 ps at SS (core_clk) | run 12 sign-off `clocks` |
 | Configuration clock | 250 MHz | met | run 12 sign-off |
 | Throughput, eight 16x16 candidates | 520 cycles | 516 cycles | bench `+test=workload`, `bench_block_cycles` |
 | Bank read to both sums | 13 cycles | 12 | `scripts/check_latency.sh` |
