@@ -76,7 +76,7 @@
  "spec": "doc/spec.rst",
  "model": "model/txs_model.c",
  "macros": [
-  "fakeram_256x128",
+  "fakeram_256x64",
   "fakeram7_128x64",
   "fakeregfile_64x64",
   "txs_lane"

@@ -1,7 +1,7 @@
 // Linnet-TXS top level
 
 module linnet_txs #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
@@ -115,9 +115,10 @@ module linnet_txs #(
   logic                   tbl_we;
   logic                   tbl_re;
   logic                   tbl_sel;
+  logic                   tbl_half;
   logic [6:0]             tbl_addr;
-  logic [63:0]            tbl_wdata;
-  logic [LANES-1:0][63:0] tbl_rdata;
+  logic [31:0]            tbl_wdata;
+  logic [LANES-1:0][31:0] tbl_rdata;
   logic                   cost_write;
   logic [7:0]             cost_address;
   logic [12:0]            cost_write_data;
@@ -139,6 +140,7 @@ module linnet_txs #(
     .tbl_we            (tbl_we),
     .tbl_re            (tbl_re),
     .tbl_sel           (tbl_sel),
+    .tbl_half          (tbl_half),
     .tbl_addr          (tbl_addr),
     .tbl_wdata         (tbl_wdata),
     .tbl_rdata         (tbl_rdata),
@@ -329,6 +331,7 @@ module linnet_txs #(
       .tbl_we        (tbl_we),
       .tbl_re        (tbl_re),
       .tbl_sel       (tbl_sel),
+      .tbl_half      (tbl_half),
       .tbl_addr      (tbl_addr),
       .tbl_wdata     (tbl_wdata),
       .tbl_rdata     (tbl_rdata[lane]),

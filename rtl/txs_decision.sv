@@ -8,7 +8,7 @@
 // is written to the record queue, whose head drives the decision port.
 
 module txs_decision #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                   core_clk,
   input  logic                   reset,

@@ -29,9 +29,10 @@ module txs_lane (
   input  logic        tbl_we,
   input  logic        tbl_re,
   input  logic        tbl_sel,
+  input  logic        tbl_half,
   input  logic [6:0]  tbl_addr,
-  input  logic [63:0] tbl_wdata,
-  output logic [63:0] tbl_rdata,
+  input  logic [31:0] tbl_wdata,
+  output logic [31:0] tbl_rdata,
   output logic        res_valid,
   output logic [23:0] res_rate,
   output logic [38:0] res_dist,
@@ -255,10 +256,13 @@ module txs_lane (
   logic        table_write;
   logic        table_read;
   logic        table_range;
+  logic        table_half;
   logic [6:0]  table_address;
+  logic [31:0] table_low;
   logic [63:0] table_data;
   logic [2:1]  table_read_delay;
   logic [2:1]  table_range_delay;
+  logic [2:1]  table_half_delay;
 
   always_ff @(posedge core_clk) begin
     if (lane_rst) begin
@@ -267,17 +271,25 @@ module txs_lane (
       table_read_delay <= '0;
     end
     else begin
-      table_write      <= tbl_we;
+      table_write      <= tbl_we & tbl_half;
       table_read       <= tbl_re;
       table_read_delay <= {table_read_delay[1], table_read};
     end
   end
 
+  // The low half of a table word waits here for its high half
+  always_ff @(posedge core_clk) begin
+    if (tbl_we && !tbl_half)
+      table_low <= tbl_wdata;
+  end
+
   always_ff @(posedge core_clk) begin
     table_range       <= tbl_sel;
+    table_half        <= tbl_half;
     table_address     <= tbl_addr;
-    table_data        <= tbl_wdata;
+    table_data        <= {tbl_wdata, table_low};
     table_range_delay <= {table_range_delay[1], table_range};
+    table_half_delay  <= {table_half_delay[1], table_half};
   end
 
   // Cost memories. The table port only runs while the engine is stopped, so
@@ -309,9 +321,13 @@ module txs_lane (
     .write_data    (table_data)
   );
 
+  logic [63:0] table_word;
+
+  assign table_word = table_range_delay[2] ? range_word : base_word;
+
   always_ff @(posedge core_clk) begin
     if (table_read_delay[2])
-      tbl_rdata <= table_range_delay[2] ? range_word : base_word;
+      tbl_rdata <= table_half_delay[2] ? table_word[63:32] : table_word[31:0];
   end
 
   // Result flops. Each field is taken in the last cycle that it still holds

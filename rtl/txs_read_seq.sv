@@ -8,7 +8,7 @@
 // half word and drives the read bus shared by all lanes.
 
 module txs_read_seq #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                   core_clk,
   input  logic                   reset,

@@ -4,10 +4,11 @@
 // cost-register accesses to the decision unit. A window read waits for the
 // selected lane's read data, which is valid from the fourth cycle after the
 // read strobe. Table and cost-register writes, and window reads, are refused
-// with TABLE_ERR while the engine is running.
+// with TABLE_ERR while the engine is running. A register read is decoded in
+// the access's first cycle and its value taken in the next one.
 
 module txs_regfile #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                   core_clk,
   input  logic                   reset,
@@ -29,9 +30,10 @@ module txs_regfile #(
   output logic                   tbl_we,
   output logic                   tbl_re,
   output logic                   tbl_sel,
+  output logic                   tbl_half,
   output logic [6:0]             tbl_addr,
-  output logic [63:0]            tbl_wdata,
-  input  logic [LANES-1:0][63:0] tbl_rdata,
+  output logic [31:0]            tbl_wdata,
+  input  logic [LANES-1:0][31:0] tbl_rdata,
 
   // decision cost registers
   output logic                   cost_write,
@@ -54,7 +56,6 @@ module txs_regfile #(
   logic [7:0]  pointer_q;
   logic        table_q;
   logic [1:0]  lane_q;
-  logic [31:0] staging_q;
 
   // Decode
 
@@ -93,7 +94,6 @@ module txs_regfile #(
       pointer_q     <= 8'd0;
       table_q       <= 1'b0;
       lane_q        <= 2'd0;
-      staging_q     <= 32'd0;
     end
     else begin
       if (access_start && access_write && is_ctrl)
@@ -117,9 +117,6 @@ module txs_regfile #(
       else if (window_access) begin
         pointer_q <= pointer_q + 8'd1;
       end
-
-      if (window_access && access_write && !pointer_q[0])
-        staging_q <= access_write_data;
     end
   end
 
@@ -131,8 +128,8 @@ module txs_regfile #(
   logic        tbl_re_q;
   logic        tbl_sel_q;
   logic [6:0]  tbl_addr_q;
-  logic [63:0] tbl_wdata_q;
-  logic        read_half_q;
+  logic        tbl_half_q;
+  logic [31:0] tbl_wdata_q;
   logic [1:0]  read_lane_q;
   logic        cost_write_q;
 
@@ -143,7 +140,7 @@ module txs_regfile #(
       cost_write_q <= 1'b0;
     end
     else begin
-      tbl_we_q     <= window_access & access_write & pointer_q[0];
+      tbl_we_q     <= window_access & access_write;
       tbl_re_q     <= window_read;
       cost_write_q <= access_start & access_write & is_cost & ~refused;
     end
@@ -154,8 +151,8 @@ module txs_regfile #(
     if (window_access) begin
       tbl_sel_q   <= table_q;
       tbl_addr_q  <= {pointer_q[7] & ~table_q, pointer_q[6:1]};
-      tbl_wdata_q <= {access_write_data, staging_q};
-      read_half_q <= pointer_q[0];
+      tbl_half_q  <= pointer_q[0];
+      tbl_wdata_q <= access_write_data;
       read_lane_q <= lane_q;
     end
   end
@@ -163,54 +160,78 @@ module txs_regfile #(
   assign tbl_we     = tbl_we_q;
   assign tbl_re     = tbl_re_q;
   assign tbl_sel    = tbl_sel_q;
+  assign tbl_half   = tbl_half_q;
   assign tbl_addr   = tbl_addr_q;
   assign tbl_wdata  = tbl_wdata_q;
   assign cost_write = cost_write_q;
 
-  // Read data and completion
+  // Read select, registered at the access start
 
-  logic [31:0] read_value;
-  logic [63:0] lane_word;
-  logic        active_q;
-  logic [2:0]  wait_q;
-  logic        window_wait_q;
-  logic        done_q;
-  logic [31:0] read_data_q;
+  logic        select_ctrl_q;
+  logic        select_status_q;
+  logic        select_pointer_q;
+  logic        select_cost_q;
+  logic [12:0] cost_value_q;
 
-  always_comb begin
-    read_value = 32'd0;
-    if (!access_write) begin
-      if (is_ctrl)
-        read_value = {31'd0, enable_q};
-      else if (is_status)
-        read_value = {29'd0, desc_error_q, table_error_q, busy};
-      else if (is_table_ptr)
-        read_value = {21'd0, lane_q, table_q, pointer_q};
-      else if (is_cost)
-        read_value = {19'd0, cost_read_data};
+  always_ff @(posedge core_clk) begin
+    if (access_start) begin
+      select_ctrl_q    <= ~access_write & is_ctrl;
+      select_status_q  <= ~access_write & is_status;
+      select_pointer_q <= ~access_write & is_table_ptr;
+      select_cost_q    <= ~access_write & is_cost;
+      cost_value_q     <= cost_read_data;
     end
   end
 
+  logic [31:0] read_value;
+
   always_comb begin
-    lane_word = 64'd0;
+    read_value = 32'd0;
+    if (select_ctrl_q)
+      read_value = {31'd0, enable_q};
+    else if (select_status_q)
+      read_value = {29'd0, desc_error_q, table_error_q, busy};
+    else if (select_pointer_q)
+      read_value = {21'd0, lane_q, table_q, pointer_q};
+    else if (select_cost_q)
+      read_value = {19'd0, cost_value_q};
+  end
+
+  // Window read data from the selected lane
+
+  logic [31:0] lane_word;
+
+  always_comb begin
+    lane_word = 32'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (read_lane_q == 2'(lane))
         lane_word = tbl_rdata[lane];
     end
   end
 
+  // Completion
+
+  logic        active_q;
+  logic [2:0]  wait_q;
+  logic        window_wait_q;
+  logic        first_q;
+  logic        done_q;
+  logic [31:0] read_data_q;
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
       active_q      <= 1'b0;
       wait_q        <= 3'd0;
       window_wait_q <= 1'b0;
+      first_q       <= 1'b0;
       done_q        <= 1'b0;
     end
     else begin
-      done_q <= active_q & (wait_q == 3'd1);
+      done_q  <= active_q & (wait_q == 3'd1);
+      first_q <= access_start;
       if (access_start) begin
         active_q      <= 1'b1;
-        wait_q        <= window_read ? 3'd5 : 3'd1;
+        wait_q        <= window_read ? 3'd5 : 3'd2;
         window_wait_q <= window_read;
       end
       else if (active_q) begin
@@ -222,10 +243,10 @@ module txs_regfile #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (access_start)
+    if (first_q && !window_wait_q)
       read_data_q <= read_value;
     else if (active_q && window_wait_q && wait_q == 3'd1)
-      read_data_q <= read_half_q ? lane_word[63:32] : lane_word[31:0];
+      read_data_q <= lane_word;
   end
 
   assign access_done      = done_q;

@@ -1,4 +1,4 @@
-// Coefficient bank: fakeram_256x128, read data passed through
+// Coefficient bank: two fakeram_256x64 halves enabled together
 
 module txs_sram_256x128 (
   input  logic         clk,
@@ -9,13 +9,22 @@ module txs_sram_256x128 (
   output logic [127:0] read_data
 );
 
-  fakeram_256x128 u_macro (
+  fakeram_256x64 u_low (
     .clk     (clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),
-    .wd_in   (write_data),
-    .rd_out  (read_data)
+    .wd_in   (write_data[63:0]),
+    .rd_out  (read_data[63:0])
+  );
+
+  fakeram_256x64 u_high (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data[127:64]),
+    .rd_out  (read_data[127:64])
   );
 
 endmodule

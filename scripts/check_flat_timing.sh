@@ -49,7 +49,7 @@ platform_query() {
 }
 platform_dir=$(platform_query linnet_txs PLATFORM_DIR)
 memory_libs=""
-for memory in fakeram_256x128 fakeram7_128x64 fakeregfile_64x64; do
+for memory in fakeram_256x64 fakeram7_128x64 fakeregfile_64x64; do
   memory_libs="$memory_libs $platform_dir/lib/NLDM/$memory.lib"
 done
 declare -A corner_libs

@@ -14,8 +14,9 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 
 [power]
-# SRAM power for IR analysis, per instance.
-macro_mw.fakeram_256x128 = 5.0
+# SRAM power for IR analysis, per instance. Each 256x128 coefficient bank
+# is two fakeram_256x64 halves enabled together, so its 5 mW is split.
+macro_mw.fakeram_256x64 = 2.5
 
 # Functional clocks
 [[timing.clock]]
@@ -71,7 +72,14 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Sustained throughput: eight 16x16 candidates per block
+# Sustained throughput: eight 16x16 candidates per block, three lanes
 [[goal]]
 figure = "bench_block_cycles"
-max = 520
+max = 768
+
+# Outline at the specification's 54% starting utilization and 4:1 aspect:
+# 12,460 um2 of cells and SRAMs at placement (three lanes counted by their
+# contents) need a 303.5 x 75.9 um core; the die adds its rail margins.
+[[goal]]
+figure = "die_area_um2"
+max = 23300

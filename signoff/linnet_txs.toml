@@ -16,8 +16,8 @@ name = "shift"
 sdc = ["constraints/linnet_txs_shift.sdc"]
 
 [[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -24,8 +24,8 @@ model = ["sim/fakeregfile_64x64.sv"]
 
 # The lane is tested inside the top's bench, which also builds the banks.
 [[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,15 +1,15 @@
-// Behavioural model of the ASAP7 fakeram_256x128 macro for simulation only
+// Behavioural model of the ASAP7 fakeram_256x64 macro for simulation only
 
-module fakeram_256x128 (
-  output logic [127:0] rd_out,
+module fakeram_256x64 (
+  output logic [63:0]  rd_out,
   input  logic [7:0]   addr_in,
   input  logic         we_in,
-  input  logic [127:0] wd_in,
+  input  logic [63:0]  wd_in,
   input  logic         clk,
   input  logic         ce_in
 );
 
-  logic [127:0] contents [0:255];
+  logic [63:0]  contents [0:255];
 
   // Plain overwrite, because the kit's model ORs new data into the old word
   // and would corrupt a bank on its second fill. An unknown write enable or
