@@ -2,8 +2,7 @@ Linnet-TXS interface
 ====================
 
 This page gives everything that is seen at the block's ports and registers.
-The arithmetic behind the record fields is in the specification
-(doc/spec.rst).
+The arithmetic behind the record fields is in the Linnet-TXS specification.
 
 Ports
 -----
@@ -94,8 +93,10 @@ Bits       Field   Meaning
 =========  ======  ==================================================
 
 With ``dec_ready`` high, a block's record is valid at most 21 cycles after
-the block's last bank read, and eight 16x16 candidates take 516 cycles a
-block when ``coef_valid`` stays high.
+the block's last bank read. With ``coef_valid`` and ``dec_ready`` held high,
+eight 16x16 candidates take 768 cycles a block with three lanes (516 with
+four), and ``coef_ready`` is low for part of each block while both banks
+are full.
 
 Register port
 -------------
@@ -107,15 +108,22 @@ The host then drops ``cfg_req``, and the port starts the next access only
 after it has seen ``cfg_req`` low. The host holds ``cfg_req`` low while
 ``cfg_rst_n`` is low.
 
-Registers at 0x000 and 0x001 are in the ``cfg_clk`` domain and always
-answer, within three ``cfg_clk`` cycles. Every other address is a core
-access: it crosses to ``core_clk`` and back, and takes at most 12 ``cfg_clk``
-cycles. While the core is in reset a core access ends with ``cfg_ack``,
-read data 0 and no effect, and sets ``PORT_STATUS.REFUSED``. An unmapped
-address reads 0 and ignores writes, and unused register bits read 0.
-The core-in-reset flag reaches the port at most 19 ns after ``core_rst_n``
-falls. An access still open then ends refused. One acknowledged before then
-completed normally, but the reset may undo its effect (CTRL, for example).
+Registers at 0x000 and 0x001 are in the ``cfg_clk`` domain and answer
+without the core. Every other address is a core access. Its request level
+crosses to ``core_clk`` through a two-flop synchronizer, the core's register
+file carries out the access, and the acknowledge level crosses back through
+another synchronizer. The register file registers its read decode: in the
+access's first ``core_clk`` cycle it captures which register is read and the
+decision unit's cost-register read data, and its read data register takes
+the selected value one cycle later. A window read also waits for the lane's
+table read.
+
+While the core is in reset a core access ends with ``cfg_ack``, read data 0
+and no effect, and sets ``PORT_STATUS.REFUSED``. An unmapped address reads
+0 and ignores writes, and unused register bits read 0. The core-in-reset
+flag reaches the port at most 19 ns after ``core_rst_n`` falls. An access
+still open then ends refused. One acknowledged before then completed
+normally, but the reset may undo its effect (CTRL, for example).
 
 =============  ===========  ====  ===============================================================
 Address        Name         Dom.  Contents
@@ -133,8 +141,8 @@ Address        Name         Dom.  Contents
 =============  ===========  ====  ===============================================================
 
 A cost-register write keeps bits 12:0 of the data, and a read returns them
-with 0 above. Addresses inside these
-ranges that name no cost (for example 0x109) are unmapped.
+with 0 above. Addresses inside these ranges that name no cost (for example
+0x109) are unmapped.
 
 BUSY is 1 while a block is anywhere past the ingress (a pass started or due,
 a result in the decision pipeline, or a record queued) and while the ingress
@@ -146,6 +154,52 @@ complete in a bank are still processed and their records sent. A block that
 the ingress holds in part stays there, and the ingress continues it where it
 stopped once ``ENABLE`` is set again.
 
+Access time
+~~~~~~~~~~~
+
+A core access ends with ``cfg_ack`` in cycle 5 at the earliest and cycle 12
+at the latest, over every phase of ``core_clk`` against ``cfg_clk``, with
+``cfg_rst_n`` released clear of a ``cfg_clk`` edge (see below). Cycles
+are counted from the cycle in which ``cfg_req`` is first high (cycle 0), so
+``cfg_ack`` in cycle ``n`` was registered at the ``n``-th rising edge of
+``cfg_clk`` after ``cfg_req`` rose. By case:
+
+===============================================  =========  ====================  ====================
+Access                                           Port idle  After a core access   After a port reset
+===============================================  =========  ====================  ====================
+ID, PORT_STATUS, or refused while core in reset  1          2                     7
+Core access other than a window read             5          6                     11
+TABLE_DATA read while the engine is stopped      6          7                     12
+===============================================  =========  ====================  ====================
+
+"After a core access" is a request raised in the cycle after ``cfg_req``
+fell from a core access, the earliest that the host can raise it. "After a
+port reset" is a request raised in the cycle after the first ``cfg_clk``
+edge after ``cfg_rst_n`` rises.
+
+The counts do not depend on the clock phase. For a register read to an idle
+port, the port samples ``cfg_req`` at edge 1 (4 ns) and raises its request
+level. The core's synchronizer takes it at the first ``core_clk`` edge,
+within 1 ns, and the core's acknowledge level rises six ``core_clk`` cycles
+after that edge: one for the synchronizer's second flop, one for the
+bridge to start the access, three in the register file and one for the
+bridge's acknowledge. It rises between 10 and 11 ns, and the port's
+synchronizer takes it at edge 3 (12 ns) at any phase, so ``cfg_ack`` is
+registered at edge 5. Before the read decode was registered the
+acknowledge rose between 9 and 10 ns, and the count was the same. A window
+read adds three ``core_clk`` cycles for the lane, so its acknowledge rises
+between 13 and 14 ns and is taken at edge 4.
+
+The port waits for the acknowledge of a core access to fall before it takes
+the next request, which costs one cycle when the host raises ``cfg_req`` in
+the cycle after it fell. A register-port reset leaves the port in that same
+wait with its acknowledge synchronizer set. Counting from the first
+``cfg_clk`` edge after ``cfg_rst_n`` rises as edge 1, the domain's reset is
+released at edge 4 and the port takes a request at edge 8, six edges later
+than an idle port would. If ``cfg_rst_n`` rises within the recovery window
+of an edge, the synchronizer may release one edge later, and the figures of
+the last column grow by one.
+
 Cost-memory window
 ~~~~~~~~~~~~~~~~~~
 
@@ -153,12 +207,14 @@ The window addresses 32-bit halves of the 64-bit cost words: word
 ``POINTER >> 1``, low half when ``POINTER[0]`` is 0. The range table uses
 words 0 to 63, so ``POINTER[7]`` is ignored there.
 
-* A write with ``POINTER[0] = 0`` keeps the data in a staging register,
-  which a core reset clears and a TABLE_PTR write leaves alone. A
-  write with ``POINTER[0] = 1`` writes the staging register and the data as
-  one 64-bit word into that table in every lane at once.
+* A write with ``POINTER[0] = 0`` is held in every lane as the low half of
+  the next word. A write with ``POINTER[0] = 1`` writes the held low half
+  and the data as one 64-bit word into that table in every lane at once.
+  The held half has no reset, so neither a core reset nor a TABLE_PTR
+  write changes it, and a high-half write with no low-half write since
+  power-up writes an undefined low half.
 * A read returns the addressed half of the word from the lane that ``LANE``
-  selects, or 0 when ``LANE`` names no lane.
+  selects, or 0 when ``LANE`` names no lane (3 in a three-lane block).
 * Every window access, read or write, then adds 1 to ``POINTER`` (modulo
   256).
 
@@ -184,7 +240,7 @@ Lane partition pins
 -------------------
 
 The lane ``txs_lane`` registers every input at its pins and drives every
-output from a flop.
+output from a flop. It has 279 pins.
 
 =================  ===  =====  ===============================================
 Pin                Dir  Width  Use
@@ -204,12 +260,13 @@ Pin                Dir  Width  Use
 ``prm_quant``      in   16
 ``prm_round``      in   16
 ``prm_dequant``    in   16
-``tbl_we``         in   1      cost-memory write
-``tbl_re``         in   1      cost-memory read
+``tbl_we``         in   1      table write of one half word
+``tbl_re``         in   1      table read of one half word
 ``tbl_sel``        in   1      0 base, 1 range
+``tbl_half``       in   1      0 bits 31:0, 1 bits 63:32 of the 64-bit table word
 ``tbl_addr``       in   7      word address
-``tbl_wdata``      in   64
-``tbl_rdata``      out  64     read data, valid from the fourth cycle after ``tbl_re`` until the next
+``tbl_wdata``      in   32     write data
+``tbl_rdata``      out  32     read data, the half that ``tbl_half`` named
 ``res_valid``      out  1      result valid, one cycle
 ``res_rate``       out  24     lane rate
 ``res_dist``       out  39     D
@@ -218,3 +275,13 @@ Pin                Dir  Width  Use
 ``res_dc_nz``      out  1      DC level nonzero
 ``res_dc_sign``    out  1      DC sign
 =================  ===  =====  ===============================================
+
+The table port moves 32 bits at a time. A write with ``tbl_half`` = 0 is
+held in the lane, and ``tbl_sel`` and ``tbl_addr`` are ignored for it. A
+write with ``tbl_half`` = 1 writes ``tbl_wdata`` and the held half as one
+64-bit word into the memory that ``tbl_sel`` names, at ``tbl_addr``. The
+held half must be written at least one cycle before the high half. A read
+returns on ``tbl_rdata`` the half of the word that ``tbl_half`` names, valid
+from the fourth cycle after the cycle in which ``tbl_re`` is high until the
+fourth cycle after the next read. The table port is used only while the
+engine is stopped, and it then takes priority over the lane's own reads.
