@@ -5,14 +5,17 @@ Linnet-TXS picks the AV1 transform type with the lowest rate-distortion cost
 for one square luma transform block (4x4, 8x8 or 16x16). The forward
 transform sends a descriptor and the coefficients of up to eight candidate
 types. We store them in one of two coefficient banks, quantize and cost each
-candidate in four lanes at one coefficient per lane per cycle, form each
-candidate's RD cost in one decision pipeline and send the winner as one
-128-bit record. Everything runs on ``core_clk`` at 1.0 GHz except the
-register port, which runs on ``cfg_clk`` at 250 MHz.
+candidate in one of three lanes at one coefficient per lane per cycle, form
+each candidate's RD cost in one decision pipeline and send the winner as one
+128-bit record. The lane count is the parameter ``LANES`` of ``linnet_txs``,
+3 by default, and a four-lane block can still be built from it. Everything
+runs on ``core_clk`` at 1.0 GHz except the register port, which runs on
+``cfg_clk`` at 250 MHz.
 
-Port, descriptor, record and register layouts are in the interface
-specification (doc/interface.rst). This page gives the arithmetic, the
-scans and contexts, the cost model, the micro-architecture and the clocking.
+Port, descriptor, record and register layouts are in the Linnet-TXS
+interface specification. This page gives the arithmetic, the scans and
+contexts, the cost model, the micro-architecture, the floorplan and the
+clocking.
 The C model in ``model/`` implements the arithmetic of this page and is the
 reference for every record.
 
@@ -210,16 +213,32 @@ a block's descriptor only when that bank's descriptor copy has been consumed,
 and a coefficient word only when that bank is not being read. Otherwise
 ``coef_ready`` is low.
 
-Passes. A pass reads one complete block from its bank. Lane ``k`` walks
-candidate ``r * 4 + k`` in round ``r``. Lane ``k`` owns the bank read slot in
-cycles with ``cycle mod 4 = k`` and reads the half word (four coefficients)
-that it needs next, from the last half word of its candidate to the first.
-A 16x16 candidate is 64 half words, so one round takes 256 cycles and eight
-candidates take 512. The next pass starts at the next lane-0 slot after both
-of these hold: the previous pass has issued its last read, and the next
-block is complete in the other bank. The swap therefore costs at most three
-cycles, and eight 16x16 candidates take 516 cycles a block, set by the port
-(4 + 512 beats).
+Passes. A pass reads one complete block from its bank. The read sequencer
+counts cycles in groups of four slots, and lane ``k`` owns slot ``k`` of
+every group. In round ``r`` lane ``k`` walks candidate ``r * LANES + k``
+and, in each of its slots, reads the half word (four coefficients) that it
+needs next, from the last half word of its candidate to the first. A lane
+whose candidate number is past the block's count stays idle for that round.
+A 16x16 candidate is 64 half words, so a round takes 256 cycles with any
+number of lanes.
+
+With three lanes slot 3 carries no read, and it is where a pass starts. The
+sequencer ends a pass and starts the next one in the slot-3 cycle of the
+pass's last group, so the next pass reads in the very next slot 0. A round
+therefore starts in the cycle after the last read of the round before, both
+within a pass and across the bank swap, and the read schedule has no
+bubble. Eight 16x16 candidates take three rounds, 3 x 256 = 768 cycles a
+block. A pass starts only once the next block is complete in the other bank,
+and a pass that starts from idle waits up to three cycles for slot 3.
+
+The ingress takes such a block in 4 + 512 beats at one beat a cycle, faster
+than the lanes. It fills the free bank early and then holds ``coef_ready``
+low while both banks are full. This back-pressure costs no lane cycle,
+because the next block is complete before the pass ahead of it ends.
+
+With ``LANES`` = 4, lane 3 reads in slot 3 and the next pass starts in the
+cycle of that read. Eight 16x16 candidates then take two rounds (512
+cycles), and the port, at 516 beats a block, sets the rate at 516 cycles.
 
 Broadcast. At a pass start the read sequencer registers the pass's size,
 quant, round and dequant on a parameter bus that holds them for the whole
@@ -281,23 +300,37 @@ the compare (19) and the record register (20), against the limit of 21.
 Memories
 --------
 
-=====================  ==========================  =====  ===========================================
-Wrapper                Macro                       Count  Organization
-=====================  ==========================  =====  ===========================================
-``txs_sram_256x128``   ``fakeram_256x128``         2      bank word: 8 scan positions of one candidate
-``txs_sram_128x64``    ``fakeram7_128x64``         1/lane base costs, word ``s*42 + ctx``
-``txs_rf_64x64``       ``fakeregfile_64x64``       1/lane range costs, word ``s*21 + ctx``
-=====================  ==========================  =====  ===========================================
+=====================  ==========================  =======  ===========================================
+Wrapper                Macro                       Macros   Organization
+=====================  ==========================  =======  ===========================================
+``txs_sram_256x128``   two ``fakeram_256x64``      4        bank word: 8 scan positions of one candidate
+``txs_sram_128x64``    ``fakeram7_128x64``         1/lane   base costs, word ``s*42 + ctx``
+``txs_rf_64x64``       ``fakeregfile_64x64``       1/lane   range costs, word ``s*21 + ctx``
+=====================  ==========================  =======  ===========================================
+
+A coefficient bank is one ``txs_sram_256x128`` with the ports of a 256x128
+memory. It holds two ``fakeram_256x64`` macros (16.72 x 42 um each), one for
+bits 63:0 and one for bits 127:64 of the word, which share chip enable,
+write enable and address, so they are always enabled together. With the
+lanes' cost memories the block has ten SRAM macros: four bank halves, three
+``fakeram7_128x64`` and three ``fakeregfile_64x64``. For IR analysis each
+``fakeram_256x64`` is charged 2.5 mW, the 5 mW of a 256x128 bank split over
+its two halves, each ``fakeram7_128x64`` 2 mW and each
+``fakeregfile_64x64`` 1.5 mW.
 
 A cost word holds four costs, cost ``j`` in bits ``16j + 12 .. 16j``, and
-bits ``16j + 15 .. 16j + 13`` are ignored. The
-cost-memory wrappers register their read data in the cycle after the read
-and hold it until the next read. The bank wrapper passes the macro's output
-through, because the crossbar register loads the selected half word in the
-cycle after each bank read and is its capture register. The simulation models overwrite a written word, and
-drive X on the read output after a cycle with chip enable low, as the kit's
-do. The kit gives these macros a typical timing view only, so their timing is
-an estimate.
+bits ``16j + 15 .. 16j + 13`` are ignored. The cost-memory wrappers register
+their read data in the cycle after the read and hold it until the next read.
+The bank wrapper passes the macros' output through, because the crossbar
+register loads the selected half word in the cycle after each bank read and
+is its capture register.
+
+We write the simulation models of all three macros (``sim/``). The kit's
+``fakeram`` models OR new data into a rewritten word, which would corrupt a
+bank on its second fill. Ours overwrite a written word, and drive X on the
+read output after a cycle with chip enable low, as the kit's do. The kit
+gives these macros a typical timing view only, so their timing is an
+estimate.
 
 Clocks and resets
 -----------------
@@ -338,8 +371,9 @@ the request fall (3 ns), the core finishing an access already under way
 it leaves reset.
 
 A core reset alone. Blocks and records in flight are lost, and the engine
-comes back disabled (``CTRL.ENABLE = 0``). The cost memories and cost
-registers keep their contents, because they have no reset. The register
+comes back disabled (``CTRL.ENABLE = 0``). The cost memories, the cost
+registers and the lanes' held half of a table word keep their contents,
+because they have no reset. The register
 port answers every core access with ``cfg_ack`` and no effect while the core
 is in reset, sets ``PORT_STATUS.REFUSED``, and ends an access already
 outstanding the same way. The access may have taken effect in the core
@@ -358,98 +392,152 @@ Scan
 
 Eight chains of scan flops (``SDFHx1``) are stitched by location after
 global placement and balanced within 10%. Each lane carries two chain
-segments, and each top chain passes through one lane segment. The reset
-synchronizers' first two flops stay out of the chains. In ``shift`` both
-clocks run at 10 ns and ``scan_en`` is 1. Clock gates take ``scan_en`` as
-their test enable.
+segments, and each of the first six top chains ends in one of them, so with
+three lanes two chains stay in the top. The reset synchronizers' first two
+flops stay out of the chains. In ``shift`` both clocks run at 10 ns and
+``scan_en`` is 1. Clock gates take ``scan_en`` as their test enable.
 
 Sizes
 -----
 
 The first synthesis (commit ``abd3dd9``, ``make place``) counted 10,609
 cells for a lane and 20,068 of the top's own, 62,504 in all with four lanes.
-Three lanes would land nearer the 50,000 that the plan sizes for (51,900),
-but the outline here is set by the bank's height, not by the lane count, so
-a three-lane block would have the same die and only miss the 520-cycle
-target. ``LANES`` therefore stays at 4. The decision unit is about three
-quarters of the top's logic, most of it the 147 cost registers (1,911 flops,
-each register behind its own clock gate).
+With three lanes the count is about 51,900, near the 50,000 cells that the
+requirements estimate, and the requirements accept 768 cycles a block for
+three lanes. ``LANES`` is therefore 3. The decision unit is about three
+quarters of the top's logic, most of it the 147 cost registers (1,911
+flops, each register behind its own clock gate).
 
 Floorplan
 ---------
 
 A 7 nm FinFET process does not allow an SRAM to be turned by 90 degrees,
-so every macro is placed R0, MY, MX or R180. The upright coefficient bank is
-84 um tall, which sets the core at 90.72 um (336 rows) with its halos and
-the rows that join the spine to the south edge. The die is 91.26 x 365.04 um,
-exactly 4:1.
+so every macro is placed R0, MY, MX or R180. An upright
+``fakeram_256x128`` is 84 um tall, more than the core height that 54% at
+4:1 gives, which is why each bank is built from two 42 um halves. The first
+full pass (runs 9 to 12) kept the 84 um bank, so its core was 90.72 um
+high and its die 365.04 x 91.26 um, and it started at 44.3% with an empty
+east end.
 
-=============  ===============  ==============================================
-Region         x (um)           Contents
-=============  ===============  ==============================================
-west column    0 to 10.8        clock entry, register port, bridge, registers
-lane 0         10.8 to 45.36    R0, pins east on M4
-lane 1         50.76 to 85.32   R0
-bank 0         90.72 to 107.44  MY, flush north, pins east
-spine          107.44 to 193.84 ingress, read sequencer, crossbar, decision
-bank 1         193.84 to 210.56 R0, flush north, pins west
-lane 2         215.96 to 250.52 MY, pins west
-lane 3         255.92 to 290.48 MY
-east end       290.48 to 365.04 spare, no rows
-=============  ===============  ==============================================
+The outline below is the plan's estimate from the trial synthesis and
+placements. The synthesis and placement of the three-lane RTL will replace
+these figures.
 
-The 5.4 um channels between lanes and beside the banks carry the lanes' pin
-vias and repair buffers and have soft blockages. The coefficient pins sit on
-the north edge over the spine and the decision pins on the south edge, both
-on M5. Clocks, the register port, resets and scan pins are on the west edge
+=====================  ==========  ===================================================
+Contents               Area (um2)  Basis
+=====================  ==========  ===================================================
+top's own cells        3,450       at global placement (run 2)
+four bank halves       2,809       4 x 16.72 x 42 um
+three lanes            6,198       3 x 2,066: 1,471 of cells (run 6), 595 of memory
+total                  12,457
+=====================  ==========  ===================================================
+
+At 54% these contents need a core of 12,457 / 0.54 = 23,070 um2, which at
+4:1 is 303.5 x 75.9 um. In rows of 0.27 um that is 281 rows, a core of
+303.5 x 75.87 um at 54.1%. The die adds the rail margins of the flow
+(0.27 um above and below, 0.216 um at each end) and comes to about
+304 x 76.4 um, some 23,220 um2, within the 23,300 um2 that the limits allow.
+Lanes are counted by their contents, not their outlines, in the project's
+utilization check. Note that the 3,450 um2 of top cells are counted before
+the clock tree, whose hold repair added 6,478 buffers in run 9.
+
+From west to east the core holds four regions, all full height:
+
+=============  =============  ====================================================================
+Region         Width (about)  Contents
+=============  =============  ====================================================================
+west column    11 um          clock entry, register-port pins, ``cfg_clk`` half of the bridge
+west block     84 um          lane 0 in one half, pins east; in the open rows of the other half
+                              the core half of the bridge, the register file, the table loader
+                              and the table readback select
+spine          114 um         the four bank halves upright along the north edge, each bank's two
+                              halves pin edge to pin edge, with the ingress under the coefficient
+                              pins; below them the read sequencer, crossbar and broadcast
+                              registers; in the south band the decision input stage with the
+                              end-of-block and base-EOB cost tables, then the cost pipeline,
+                              output queue and decision pins
+east block     84 um          lanes 1 (north) and 2 (south), stacked, pins west facing the spine
+=============  =============  ====================================================================
+
+The regions take about 293 um, and the rest of the core goes to the
+channels between each lane's pin edge and the spine. The channels carry the
+lane pins' vias and repair buffers and have soft blockages.
+
+Three rules hold whatever sizes synthesis gives: macros upright, no lane
+behind another lane, and a path in rows from the west column to the spine.
+No lane's nets cross another lane, and no net of the top runs over a lane.
+In run 12 lanes 0 and 3 sat behind lanes 1 and 2, every net to them crossed
+a lane on M6, and the detailed router needed 59 passes and still left four
+M5 shorts inside lanes 1 and 2. Here every lane's pin edge faces top logic,
+and the register port's nets reach the spine through the open rows beside
+lane 0. The crossbar and broadcast registers reach each lane from the
+spine's nearest edge, about 60 um at most, and placed timing decides which
+of them need clones. The end-of-block and base-EOB tables are read in the
+decision input cycle straight from the lanes' results, so they stay in the
+spine within about 75 um of every lane's pins, and only the
+register-to-register stages after them may move toward the south edge.
+
+The coefficient pins (66) are on the north edge over the ingress and the
+decision pins (130) on the south edge over the output queue, both on M5.
+Clocks, the register port, resets and scan pins (100) are on the west edge
 on M4.
 
-The lane is hardened once on a 34.56 x 90.72 um outline at 68% utilization,
-with both cost memories on its west edge (MY, pins facing the logic) and all
-342 pins on its east edge on M4. It routes signals on M2 to M5 only, and its
-abstract is written without layer bloat, so M6 and M7 over every lane belong
-to the top.
-
-With the lanes counted by their contents the whole block fills 44% of its
-core, against the 54% start that the requirements give. The two cannot both
-hold with an upright bank in a 4:1 strip: 54% would need a core of about
-27,000 um2, which at 90.72 um is 3:1. This stays open until the customer
-chooses between the aspect ratio, the utilization and a bank built from
-smaller macros.
+The lane is hardened once on about 84 x 36.7 um, some 67% full, with both
+cost memories upright near the context and rate logic, and is placed R0,
+MX, MY or R180 as its position needs. M5 runs vertically, so the lane's
+pins are on M4 along one short edge. At 342 pins that edge would fill about
+47% of its M4 tracks, so the table write and readback buses are 32 bits
+wide and the lane assembles its 64-bit table word itself. That leaves 279
+pins, about 39% of the tracks. The lane routes signals on M2 to M5 only,
+and its abstract is written without layer bloat, so M6 and M7 over every
+lane belong to the top, which uses them for power and the clock only.
 
 Power and clock
 ---------------
 
 The supply mesh and the block's supply pins are on M8 and M9 (1.6 um
-straps, M8 every 10.8 um, M9 every 21.6 um). Below them power uses the M1
-and M2 followpins, pairs of M5 and M6 straps every 10.8 um, and at the top
-0.288 um M7 straps every 2.7 um that join M6 to M8. The plan had M6 reach
-the mesh by via stacks alone; those stacks drew 1.6 um M7 landings over
-M7's 0.64 um width limit and fed each lane through up to 17 um of M6, for
-4.1% of drop at the lanes in the first whole sign-off run, so M7 straps
-replace them. The M6 pairs are offset to cross the lanes on their centre
-line, where the drop analysis puts a block's current. The lane's supply
-pins are its own M5 straps. The top closes M5 over each lane with a
-routing obstruction and reads the lane's abstract without its M5
-obstructions, because the global router takes M6 capacity off above a
-block's own M5 obstructions; the hand-off abstract keeps them.
-``core_clk`` enters on the west edge and runs over lanes 0 and 1 to the
-spine.
+straps, M8 every 10.8 um and M9 every 21.6 um in run 12). Below them power
+uses the M1 and M2 followpins, M5 and M6 straps, and narrow M7 straps
+(0.288 um every 2.7 um) that join M6 to M8, over the lanes as well as the
+spine. In run 11 M6 reached the mesh by via stacks alone. Those stacks drew
+1.6 um M7 landings over M7's 0.64 um width limit (68 M7.W.2 markers) and
+fed each lane through up to 17 um of M6, for 4.12% of drop on VDD. With the
+M7 straps run 12 read 1.46% on VDD and 1.62% on VSS, against the top's
+share of 2%.
 
-Both levels have a tree of ``BUFx12f`` buffers for their registers. The
+The supply analysis puts a block's current on its pins' nodes nearest its
+centre line, so each lane row gets an M6 supply pair on its own centre
+line. The two rows' centre lines are not a whole number of M6 pitches
+apart, so one pitch cannot serve both. The lane's signals stay on M2 to M5
+and its supply pins are its own M5 straps. The top's M5 supply stripes stop
+at each lane's edge, because the M5 routing obstruction over each lane is
+made before the grid. In run 12 it was made after the grid, 18 stripe
+segments ran over the lanes and two M5.S.1 markers followed in lane 2. The
+top reads the lane's abstract without its M5 obstructions, because the
+global router takes M6 capacity off above a block's own M5 obstructions,
+and the hand-off abstract keeps them. Straps are sized from the SRAM powers
+above and the workload's logic power, against 2% at the top and 1% in the
+lane, and the top's IR analysis charges each lane with its own logic and
+memory power at its supply pins.
+
+``core_clk`` enters on the west edge and runs through the open rows beside
+lane 0 to the spine, where a tree of ``BUFx12f`` buffers starts. The
 memories' and lanes' clock pins are taken off the clock net before the tree
 is built, so the builder does not give them a macro tree of their own. Once
 the tree exists, each such pin gets a clock buffer beside it, hung on the
 tree net whose arrival at the pin comes nearest its target. A memory's
 target is the registers' mean arrival. A lane clocks its flops about
 107 ps after its pin, so its target is that much earlier, less a further
-25 ps that goes to the lane-to-decision paths. As an example, the top's
-registers see core_clk at 379 ps at the slow corner, and lane 0's pin sees
-it at 246 ps.
+25 ps that goes to the lane-to-decision paths. As an example, in run 9 the
+top's registers saw core_clk at 379 ps at the slow corner, and lane 0's pin
+saw it at 246 ps.
 
-In the lane, the registers' arrivals lie within 13 ps. At the top, the
-branches below the clock gates arrive 40 to 70 ps after the free
-registers. After the tree, each leaf that feeds only free registers and
-arrives more than 45 ps before the 95th percentile of the registers'
-arrivals gets clock buffers in series at its root, which narrows the
-spread that hold repair and the port-register skew limit see.
+The top has about 165 clock gates. In run 9 the branches below them arrived
+40 to 80 ps after the free registers, and hold repair added 6,478 buffers,
+with most of the misses on scan-in and flop data pins. The tree must therefore balance
+the gated branches against the free registers, for example by building the
+gated branches first and delaying the free registers' leaves to their
+latency, or by merging gates that share an enable. The chains are stitched
+again after the tree so that consecutive flops share a branch, which keeps
+the shift paths off the skew between branches. The aim is well under 2,000
+hold buffers at the top, with the count recorded before and after.
