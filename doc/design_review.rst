@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against ordinary operation,
-limits and resets, and the area, timing, power and layer budgets. Each
-finding below was worked as a concrete case. The table gives the case, its
-severity, what we changed (or why nothing), and the test or run that covers
-it. Test names are runs of the top-level testbench (``+test=NAME``). Runs of
+The plan was reviewed twice before design work, and its revision after the
+first full pass (runs 8 to 12) once more, each time against ordinary
+operation, limits and resets, and the area, timing, power and layer budgets.
+Each finding below was worked as a concrete case. The table gives the case,
+its severity, what we changed (or why nothing), and the test or run that
+covers it. Test names are runs of the top-level testbench (``+test=NAME``). Runs of
 the flow are recorded in ``runs/``.
 
 First round
@@ -41,7 +42,8 @@ First round
      - The kit's ``fakeram_256x128`` model ORs new data into a rewritten
        word, and drives X after a cycle with chip enable low.
      - minor
-     - Our own models of all three macros overwrite and keep the X.
+     - Our own models of all three macro types (for the banks now
+       ``fakeram_256x64``) overwrite and keep the X.
      - ``workload`` (each bank rewritten many times); gate-level runs
    * - 4
      - A plain two-flop reset synchronizer asserts two or three cycles after
@@ -72,6 +74,8 @@ First round
      - serious
      - Center spine with two lanes on each side. The banks now stand
        upright, which sets the core height (second round, case 1).
+       Superseded by the third round, case 10: one lane west of the spine
+       and two east of it.
      - Trial placement of both levels; ``scripts/check_floorplan.tcl``
    * - 8
      - About 345 nets cross the lanes. A lane abstract with M6 straps and
@@ -110,6 +114,9 @@ Second round
        54% start needs, so the utilization target is not met (listed as
        open). Building each bank from smaller macros would keep 54% but
        change the customer's macro count, which we have not done.
+       Superseded by the revised plan: with three lanes, each bank is two
+       upright ``fakeram_256x64`` of 42 um, the block has exactly ten
+       macros, and the outline is set for 54% at 4:1.
      - ``scripts/check_floorplan.tcl`` (orientation, utilization)
    * - 2
      - The top's IR-drop run sees no current for the lanes and their SRAMs.
@@ -145,6 +152,89 @@ Second round
        before it leaves reset.
      - ``cross_reset``, ``reset_min``
 
+Third round
+-----------
+
+After the first full pass the plan was revised: three lanes, banks of two
+``fakeram_256x64``, an outline for 54% at 4:1, no lane behind another lane,
+a register after the bridge's read decode, and gated clock branches
+balanced against the free registers. The revision was reviewed once more.
+Its findings are numbered on from the first round's. None of the tests or
+runs below has been made yet on the revised design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 10
+     - Lanes 0 and 1 stacked west of the spine with their pins east. About
+       305 register-port nets (74 table write, 192 readback, 36 of the
+       cost-register bus, 3 of control), the clock trunk, the resets and
+       the scan nets must reach the spine through the 2.43 um channel
+       between those two lanes, about 50 M4 and 38 M6 tracks, or cross the
+       lanes. Nets crossing lanes are what left M5 shorts inside the lanes
+       in run 12 (``net4019`` and ``net5082`` among them).
+     - serious
+     - One lane west of the spine with open rows beside it, which hold the
+       core half of the bridge, the register file, the table loader and
+       the readback select. Lanes 1 and 2 are stacked east of the spine
+       against the empty east edge. A path in rows from the west column to
+       the spine is a floorplan rule, and no net of the top runs over a
+       lane.
+     - Top global route with no overflow, and no top net over a lane by
+       ``scripts/check_floorplan.tcl``; detailed route with no marker
+       inside a lane. Not yet run.
+   * - 11
+     - Decision unit's cost tables placed in the south-east quadrant. The
+       end-of-block and base-EOB lookup reads the lanes' results in the
+       decision input cycle, and it would sit 125 to 190 um from lane 0's
+       pins, twice the distance, on a path that kept only +15.2 ps in
+       run 3.
+     - serious
+     - The decision input stage and both tables stay in the spine's south
+       band, within about 75 um of every lane's pins. Only the
+       register-to-register stages after them may move toward the south
+       edge.
+     - Placed timing of the decision input paths at SS, with the lanes
+       clocked as built, in a run record. Not yet run.
+   * - 12
+     - The revised power plan (followpins, sparse M5 and M6 straps, via
+       stacks to M8) is run 11's grid. That grid drew 1.6 um M7 landings
+       over M7's 0.64 um width limit (68 M7.W.2 markers) and fed each lane
+       through up to 17 um of M6, for 4.12% of drop on VDD against the
+       top's 2%.
+     - serious
+     - Narrow M7 straps (0.288 um every 2.7 um, the grid of run 12, which
+       read 1.46% on VDD) over the lanes as well, and an M6 supply pair on
+       each lane row's own centre line.
+     - The top's ``ir`` and ``drc`` checks of the whole sign-off run;
+       ``scripts/check_floorplan.tcl`` for the layer list. Not yet run.
+   * - 13
+     - A lane of about 84 x 36.7 um with its 342 pins on one short edge.
+       M5 runs vertically, so the pins go on M4 and fill about 47% of that
+       edge's M4 tracks, two and a half times the density on the 90.72 um
+       edge of the lane signed off in run 8.
+     - minor
+     - The lane's table write and readback buses narrow to 32 bits, as
+       wide as the register port, and the lane assembles its 64-bit table
+       word (``tbl_half`` names the half). The lane keeps 279 pins.
+     - Lane placement and routing with no pin-access marker; the bench's
+       table load and readback through every lane (``tables``). Not yet
+       run.
+
+The round also recomputed the revision's other figures and found no fault
+in them: the outline (12,457 um2 in a 303.5 x 75.87 um core is 54.1%, and
+the die of about 304 x 76.4 um stays under 23,300 um2), the region widths,
+the lane at about 67%, the ten macros, the 768-cycle read schedule with the
+bank swap in the idle fourth slot, both latency chains (12 and 20 cycles),
+the SRAM power for IR, and the pin counts of the north, south and west
+edges (66, 130 and 100).
+
 Changes to the plan
 -------------------
 
@@ -169,11 +259,15 @@ Changes to the plan
        one of the four previous lines.
      - ``mixed``, ``case``
    * - ``LANES`` stays 4 although three lanes land nearer 50,000 cells.
+       Reversed by the revised plan: ``LANES`` is 3.
      - Trial synthesis: 62,504 cells with four lanes, 51,900 with three. The
-       upright bank fixes the die at 91.26 x 365.04 um either way, so three
-       lanes save no area and take 768 cycles a block against 520.
-     - ``workload`` (516 cycles); ``runs/index.rst``
-   * - Spine logic 86.4 um wide in place of about 56 um.
+       upright bank fixed the die at 91.26 x 365.04 um either way, so three
+       lanes saved no area. With banks of two ``fakeram_256x64`` the die
+       shrinks with the lane count, and the requirements accept 768 cycles
+       a block for three lanes.
+     - ``workload`` (768 cycles with three lanes, 516 with four)
+   * - Spine logic 86.4 um wide in place of about 56 um. Superseded by the
+       revised floorplan, whose spine of about 114 um also holds the banks.
      - At 64.8 um the top's 3,550 um2 of cells filled the spine and 2,600
        cells spilled past lane 3. WNS went from -265.7 ps to -118.0 ps when
        the spine was widened.
