@@ -265,7 +265,7 @@ Changes to the plan
        lanes saved no area. With banks of two ``fakeram_256x64`` the die
        shrinks with the lane count, and the requirements accept 768 cycles
        a block for three lanes.
-     - ``workload`` (768 cycles with three lanes, 516 with four)
+     - ``workload`` (limit 768 cycles with three lanes)
    * - Spine logic 86.4 um wide in place of about 56 um. Superseded by the
        revised floorplan, whose spine of about 114 um also holds the banks.
      - At 64.8 um the top's 3,550 um2 of cells filled the spine and 2,600
