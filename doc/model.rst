@@ -11,16 +11,16 @@ forms the RD cost and keeps the first candidate of lowest cost. Layouts,
 reserved codes and addresses are those of the Linnet-TXS interface.
 
 Table writes go through a model of the register map, not straight into
-arrays. The cost-memory window therefore has its staging register, its
-auto-increment and the wrap of ``POINTER``, and a cost register keeps bits
-12:0 of the written data. A window or cost-register write made while
+arrays. The cost-memory window therefore has its staging register (in the
+block, the low half held in every lane), its auto-increment and the wrap of
+``POINTER``, and a cost register keeps bits 12:0 of the written data. A window or cost-register write made while
 ``CTRL.ENABLE`` is set is dropped, as in the block. After the last write the
 beats are processed as if the engine had been enabled.
 
 The walk records which positions it has visited, and the model stops with an
 error if a context reads a neighbor that the walk has not reached yet. This
-is the property that lets a lane reuse its level map without clearing it,
-and no case has hit the error.
+is the property that lets a lane reuse its line buffers without clearing
+them, and no case has hit the error.
 
 Building and running
 --------------------
@@ -100,7 +100,7 @@ Because a record shows only the winner, blocks 24 to 32 each hold a single
 sparse candidate, one for every size and class.
 
 ``sustained`` is six blocks of eight 16x16 candidates with realistic
-parameters and spread, which keeps the port busy for the throughput run.
+parameters and spread, which keeps the lanes busy for the throughput run.
 
 ``extremes`` holds coefficients of -32768 and 32767, quant, round, dequant
 and lambda at 0 and 65535, levels from 0 to 32767 (including a sweep over
