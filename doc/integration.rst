@@ -126,8 +126,8 @@ The block is not signed off. These items are open for the three-lane
 design, and none of the runs they need has been made yet:
 
 * Synthesis and placement, which replace the plan's outline and region
-  widths with measured figures and show whether 54% holds. Run 12 started
-  at 44.3%.
+  widths with measured figures and show whether 54% holds. The four-lane
+  floorplan of runs 9 to 12 started at 44.3%.
 * The lane hardened again on about 84 x 36.7 um with its 279 pins on one
   short edge, placed and routed with no pin-access marker.
 * The top's global route with no overflow and no top net over a lane, and

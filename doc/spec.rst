@@ -482,9 +482,10 @@ decision pins (130) on the south edge over the output queue, both on M5.
 Clocks, the register port, resets and scan pins (100) are on the west edge
 on M4.
 
-The lane is hardened once on about 84 x 36.7 um, some 67% full, with both
-cost memories upright near the context and rate logic, and is placed R0,
-MX, MY or R180 as its position needs. M5 runs vertically, so the lane's
+The lane is hardened again on about 84 x 36.7 um, some 67% full, in place
+of the 34.56 x 90.72 um outline of run 8. Both cost memories stand upright
+near the context and rate logic, and the lane is placed R0, MX, MY or R180
+as its position needs. M5 runs vertically, so the lane's
 pins are on M4 along one short edge. At 342 pins that edge would fill about
 47% of its M4 tracks, so the table write and readback buses are 32 bits
 wide and the lane assembles its 64-bit table word itself. That leaves 279
@@ -534,10 +535,11 @@ saw it at 246 ps.
 
 The top has about 165 clock gates. In run 9 the branches below them arrived
 40 to 80 ps after the free registers, and hold repair added 6,478 buffers,
-with most of the misses on scan-in and flop data pins. The tree must therefore balance
-the gated branches against the free registers, for example by building the
-gated branches first and delaying the free registers' leaves to their
-latency, or by merging gates that share an enable. The chains are stitched
+with most of the misses on scan-in and flop data pins. The tree must
+therefore balance the gated branches against the free registers, for
+example by building the gated branches first and delaying the free
+registers' leaves to their latency, or by merging gates that share an
+enable. The chains are stitched
 again after the tree so that consecutive flops share a branch, which keeps
 the shift paths off the skew between branches. The aim is well under 2,000
 hold buffers at the top, with the count recorded before and after.
