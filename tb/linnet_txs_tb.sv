@@ -1,8 +1,20 @@
 `timescale 1ns/1ps
 
 // Linnet-TXS top-level testbench
-module linnet_txs_tb;
+module linnet_txs_tb #(
+  parameter int LANES = 3
+);
   import txs_ref_pkg::*;
+
+  // Lane-dependent limits. Eight 16x16 candidates take 4 + 512 beats at the port
+  // and ceil(8 / LANES) rounds of 256 cycles in the lanes, and the slower side sets the rate.
+  localparam int ROUNDS = (8 + LANES - 1) / LANES;
+  localparam bit LANE_BOUND = ROUNDS * 256 > 4 + 512;
+  localparam int BLOCK_LIMIT = LANE_BOUND ? ROUNDS * 256 : 4 + 512;
+
+  // Register access bounds in cfg_clk cycles from cfg_req rising to cfg_ack
+  localparam int LOCAL_ACCESS_LIMIT = 3;
+  localparam int CORE_ACCESS_LIMIT = 12;
 
   // Ports
 
@@ -26,6 +38,8 @@ module linnet_txs_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+  // The sign-off bench may not override the design's parameters, so LANES must match the
+  // design's default. A four-lane build sets both from outside.
   linnet_txs dut (
     .core_clk   (core_clk),
     .cfg_clk    (cfg_clk),
@@ -90,6 +104,7 @@ module linnet_txs_tb;
   logic [127:0] expect_q [$];
   bit           expect_reserved_q [$];
   int unsigned  record_cycles [$];
+  int           record_refusals [$];
   int unsigned  block_done_cycles [$];
   int           last_latency = 0;
   int           records_seen = 0;
@@ -101,6 +116,7 @@ module linnet_txs_tb;
   int           beats_held = 0;
   bit           drive_junk = 1'b0;
   bit           offering = 1'b0;
+  int           refused_offers = 0;
 
   int           ready_mode = 0;
   int           ready_low_pct = 0;
@@ -131,6 +147,7 @@ module linnet_txs_tb;
       coef_valid <= 1'b1;
       coef_data <= {model::rnd(), model::rnd()};
     end else begin
+      if (offering && coef_valid && !coef_ready) refused_offers++;
       if (taken && offering) begin
         void'(beat_q.pop_front());
         beats_taken++;
@@ -251,6 +268,7 @@ module linnet_txs_tb;
         if (block_done_cycles.size() > 0)
           last_latency = int'($realtime / core_period) - int'(block_done_cycles.pop_front());
         record_cycles.push_back(cycle);
+        record_refusals.push_back(refused_offers);
       end
     end
     hold_pending = dec_valid && !dec_ready && !may_drop;
@@ -312,6 +330,7 @@ module linnet_txs_tb;
     bit          any_reset;
     int          raise_cycle;
     bit          refusal_due;
+    int          port_wake;
   } access_t;
 
   localparam int CORE_UP = 0;
@@ -335,6 +354,7 @@ module linnet_txs_tb;
     res.rdata = '0;
     res.cycles = 0;
     res.any_reset = 1'b0;
+    res.port_wake = 0;
     res.core_state = CORE_UP;
     // Inputs change just after a rising edge and outputs are sampled at the falling edge,
     // which is what a host clocked on cfg_clk sees, without racing the monitor.
@@ -351,6 +371,9 @@ module linnet_txs_tb;
     settled = $realtime - (core_low ? core_fall_time : core_rise_time);
     res.raise_cycle = int'(cycle);
     raised = $realtime;
+    // The port's own reset releases at the fourth cfg_clk edge after the pin rises, so a
+    // request raised before then waits for the rest of those edges.
+    res.port_wake = cfg_high_edges < 4 ? 4 - cfg_high_edges : 0;
     cfg_req <= 1'b1;
     cfg_we <= we;
     cfg_addr <= addr;
@@ -405,19 +428,32 @@ module linnet_txs_tb;
       res.core_state = CORE_DOWN;
     else
       res.core_state = CORE_UNSURE;
+    check_access_time(addr, res);
   endtask
 
+  // Access times in cfg_clk cycles
   int longest_local = 0;
   int longest_core = 0;
+  int shortest_served = 1000;
+  int longest_served = 0;
+  int timed_accesses = 0;
 
-  function automatic void check_latency(logic [11:0] addr, access_t res);
+  // Every access that no reset cut is held to its bound. The served range covers core
+  // accesses with the core running, which are the ones that cross to core_clk and back.
+  function automatic void check_access_time(logic [11:0] addr, access_t res);
+    int limit;
     if (res.aborted || res.any_reset) return;
+    timed_accesses++;
+    limit = (addr <= A_PORT_STATUS ? LOCAL_ACCESS_LIMIT : CORE_ACCESS_LIMIT) + res.port_wake;
     if (addr <= A_PORT_STATUS && res.cycles > longest_local) longest_local = res.cycles;
     if (addr > A_PORT_STATUS && res.cycles > longest_core) longest_core = res.cycles;
-    if (addr <= A_PORT_STATUS && res.cycles > 3)
-      fail($sformatf("access to %h took %0d cfg_clk cycles, limit 3", addr, res.cycles));
-    if (addr > A_PORT_STATUS && res.cycles > 12)
-      fail($sformatf("core access to %h took %0d cfg_clk cycles, limit 12", addr, res.cycles));
+    if (addr > A_PORT_STATUS && res.core_state == CORE_UP && res.port_wake == 0) begin
+      if (res.cycles < shortest_served) shortest_served = res.cycles;
+      if (res.cycles > longest_served) longest_served = res.cycles;
+    end
+    if (res.cycles > limit)
+      fail($sformatf("%0s access to %h took %0d cfg_clk cycles, limit %0d",
+                     addr <= A_PORT_STATUS ? "local" : "core", addr, res.cycles, limit));
   endfunction
 
   // Running state for table accesses: 0 stopped, 1 running, 2 not known
@@ -466,6 +502,11 @@ module linnet_txs_tb;
       known = base_known[sh_ptr[7:1]];
     end
     value = sh_ptr[0] ? word[63:32] : word[31:0];
+    // A lane select that names no lane reads 0.
+    if (int'(sh_ptr[10:9]) >= LANES) begin
+      value = '0;
+      known = 1'b1;
+    end
     sh_ptr[7:0] = sh_ptr[7:0] + 8'd1;
   endfunction
 
@@ -478,7 +519,6 @@ module linnet_txs_tb;
       fail($sformatf("bench: write to %h cut by a reset", addr));
       return;
     end
-    check_latency(addr, res);
     if (res.rdata !== 32'h0)
       fail($sformatf("write to %h returned cfg_rdata %h, expected 0", addr, res.rdata));
     if (res.core_state == CORE_UNSURE) begin
@@ -541,7 +581,6 @@ module linnet_txs_tb;
       fail($sformatf("bench: read of %h cut by a reset", addr));
       return;
     end
-    check_latency(addr, res);
     if (res.core_state == CORE_UNSURE) begin
       fail($sformatf("bench: read of %h while the core reset is changing", addr));
       return;
@@ -989,10 +1028,16 @@ module linnet_txs_tb;
     int interval;
     int total;
     int base_amp;
+    int measured;
+    int longest_at;
+    int refusals;
 
     load_tables(T_REALISTIC);
     enable_engine();
     base_amp = model::rnd_range(300, 1200);
+    record_cycles.delete();
+    record_refusals.delete();
+    refused_offers = 0;
     for (int b = 0; b < 12; b++) begin
       d.size_code = 2;
       d.count = 8;
@@ -1016,19 +1061,37 @@ module linnet_txs_tb;
     end
     wait_drain(4000);
 
+    // Record intervals once the first record is out
     longest = 0;
+    longest_at = 0;
     total = 0;
-    for (int j = 2; j < record_cycles.size(); j++) begin
+    measured = 0;
+    for (int j = 1; j < record_cycles.size(); j++) begin
       interval = int'(record_cycles[j] - record_cycles[j - 1]);
       total += interval;
-      if (interval > longest) longest = interval;
+      measured++;
+      if (interval > longest) begin
+        longest = interval;
+        longest_at = j;
+      end
     end
-    if (record_cycles.size() < 12) fail("workload: fewer than 12 records");
     $display("FIGURE block_cycles %0d", longest);
-    if (longest > 516) fail($sformatf("sustained block interval %0d cycles, limit 516", longest));
+    if (longest > BLOCK_LIMIT)
+      fail($sformatf("sustained interval %0d cycles between records %0d and %0d, limit %0d for %0d lanes",
+                     longest, longest_at - 1, longest_at, BLOCK_LIMIT, LANES));
+    if (record_cycles.size() < 12) fail($sformatf("workload: %0d of 12 records", record_cycles.size()));
+
+    // The ingress is faster than the lanes, so coef_ready must fall with both banks full.
+    // Refusals between the first and the last record fall inside the measured intervals.
+    refusals = record_refusals.size() > 0 ? record_refusals[record_refusals.size() - 1] - record_refusals[0] : 0;
+    $display("workload: %0d cycles with a beat offered and coef_ready low, %0d of them between the first and the last record",
+             refused_offers, refusals);
+    if (LANE_BOUND && refusals == 0)
+      fail($sformatf("workload: no coef_ready back-pressure inside the measured intervals with %0d lanes, so the check is empty",
+                     LANES));
     reg_check(A_STATUS);
-    finish_run($sformatf("workload: twelve blocks of eight 16x16 candidates, records and handshakes checked, longest interval %0d cycles, mean %0d",
-                         longest, total / (record_cycles.size() > 2 ? record_cycles.size() - 2 : 1)));
+    finish_run($sformatf("workload: twelve blocks of eight 16x16 candidates on %0d lanes, records and handshakes checked, longest interval %0d cycles (limit %0d), mean %0d",
+                         LANES, longest, BLOCK_LIMIT, total / (measured > 0 ? measured : 1)));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1059,7 +1122,7 @@ module linnet_txs_tb;
         random_block(size, count);
         wait_drain(6000);
         n = 4 << size;
-        bound = ((count + 3) / 4) * n * n + 28;
+        bound = ((count + LANES - 1) / LANES) * n * n + 28;
         $display("mixed: %0dx%0d block of %0d candidates alone, record %0d cycles after its last beat, bound %0d",
                  n, n, count, last_latency, bound);
         if (last_latency > bound)
@@ -1203,10 +1266,18 @@ module linnet_txs_tb;
 
     // Load both memories and read them back from every lane
     load_tables(T_RANDOM);
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       readback_memory(1'b0, lane);
       readback_memory(1'b1, lane);
       reg_check(A_TABLE_PTR);
+    end
+
+    // Lane selects past the last lane read 0
+    for (int lane = LANES; lane < 4; lane++) begin
+      readback_memory(1'b0, lane);
+      readback_memory(1'b1, lane);
+      reg_check(A_TABLE_PTR);
+      $display("tables: lane select %0d names no lane with %0d lanes, 384 window reads checked for 0", lane, LANES);
     end
 
     // Pointer wraps inside its eight bits
@@ -1223,7 +1294,7 @@ module linnet_txs_tb;
     reg_write(A_TABLE_DATA, model::rnd());
     reg_write(A_TABLE_PTR, {21'h0, 2'd3, 1'b0, 8'h2B});
     reg_write(A_TABLE_DATA, model::rnd());
-    reg_write(A_TABLE_PTR, {21'h0, 2'd3, 1'b0, 8'h2A});
+    reg_write(A_TABLE_PTR, {21'h0, 2'(LANES - 1), 1'b0, 8'h2A});
     reg_check(A_TABLE_DATA);
     reg_check(A_TABLE_DATA);
     reg_write(A_TABLE_PTR, {21'h0, 2'd1, 1'b0, 8'h20});
@@ -1237,7 +1308,7 @@ module linnet_txs_tb;
     reg_write(A_TABLE_PTR, {21'h0, 2'd2, 1'b1, 8'h0A});
     reg_check(A_TABLE_DATA);
     reg_check(A_TABLE_DATA);
-    reg_write(A_TABLE_PTR, {21'h0, 2'd3, 1'b1, 8'hCA});
+    reg_write(A_TABLE_PTR, {21'h0, 2'(LANES - 1), 1'b1, 8'hCA});
     reg_check(A_TABLE_DATA);
     reg_check(A_TABLE_DATA);
     readback_memory(1'b1, 1);
@@ -1290,7 +1361,7 @@ module linnet_txs_tb;
     for (int b = 0; b < 16; b++) random_block(model::rnd_range(0, 2), model::rnd_range(1, 8));
     stop_engine();
     reg_check(A_STATUS);
-    readback_memory(1'b0, 3);
+    readback_memory(1'b0, LANES - 1);
     readback_memory(1'b1, 0);
     for (int a = 12'h100; a <= 12'h1FF; a += 5) reg_check(12'(a));
 
@@ -1337,6 +1408,8 @@ module linnet_txs_tb;
     stop_engine();
     reg_check(A_STATUS);
     spot_check_tables(4);
+    $display("tables: %0d timed accesses, core accesses served in %0d to %0d cfg_clk cycles (limit %0d), local accesses in at most %0d (limit %0d)",
+             timed_accesses, shortest_served, longest_served, CORE_ACCESS_LIMIT, longest_local, LOCAL_ACCESS_LIMIT);
     finish_run({"tables: register readback, window load and readback from every lane, pointer wrap and staging, ",
                 "cost registers, unmapped addresses, accesses while running, disable in mid-block, ",
                 "BUSY around each block completion and with the record queue full"});
@@ -1525,7 +1598,6 @@ module linnet_txs_tb;
     raw_access(1'b0, A_PORT_STATUS, model::rnd(), res);
     flag_after = core_flag_expect();
     if (res.aborted) fail("bench: PORT_STATUS read cut by a register-port reset");
-    check_latency(A_PORT_STATUS, res);
     if (res.rdata[31:2] !== 30'h0)
       fail($sformatf("PORT_STATUS read %h has bits above 1", res.rdata));
     if (flag_before != 2 && flag_before == flag_after && res.rdata[0] !== flag_after[0])
@@ -1543,7 +1615,6 @@ module linnet_txs_tb;
     if (sh_refused) fail("bench: REFUSED set before an unsure access");
     raw_access(1'b0, addr, model::rnd(), res);
     if (res.aborted) fail("bench: unsure read cut by a register-port reset");
-    check_latency(addr, res);
     port_status_adopt(refused);
     if (refused) begin
       refused_count++;
@@ -1709,7 +1780,6 @@ module linnet_txs_tb;
         end
       join
       raw_access(1'b0, A_TABLE_PTR, model::rnd(), res);
-      check_latency(A_TABLE_PTR, res);
       if (res.rdata[7:0] === pointer + 8'd1) begin
         served++;
         window_write(high_half);
@@ -1759,7 +1829,7 @@ module linnet_txs_tb;
       pointer = 8'(2 * model::rnd_range(1, 120) + 1);
       low_half = model::rnd();
       high_half = model::rnd();
-      reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd()), 1'b0, pointer - 8'd1});
+      reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd_range(0, LANES - 1)), 1'b0, pointer - 8'd1});
       reg_write(A_TABLE_DATA, low_half);
       old_word = model::base_mem[pointer[7:1]];
       fork
@@ -1792,7 +1862,7 @@ module linnet_txs_tb;
         fail($sformatf("window read of word %h under a core reset returned %h, expected %h",
                        pointer[7:1], cut_read, old_word[63:32]));
       reg_check(A_TABLE_PTR);
-      reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd()), 1'b0, pointer - 8'd1});
+      reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd_range(0, LANES - 1)), 1'b0, pointer - 8'd1});
       raw_access(1'b0, A_TABLE_DATA, model::rnd(), res);
       low_read = res.rdata;
       raw_access(1'b0, A_TABLE_DATA, model::rnd(), res);
