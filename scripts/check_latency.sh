@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Measures both latency targets on the sustained case, in Icarus with the kit's cell models.
+# Both latency targets on the sustained case with three lanes, in Icarus with the kit's cell models.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=build/latency

@@ -1,10 +1,10 @@
 // Latency probe on the sustained case: bank read to both lane sums, and a
-// block's last bank read to its record.
+// block's last bank read to its record, on the default three lanes.
 `timescale 1ns/1ps
 
 module latency_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   // Limits, lowered only to see the check fail
   int SUM_LIMIT = 13;
   int RECORD_LIMIT = 21;
@@ -27,7 +27,7 @@ module latency_tb;
   logic         cfg_ack;
   logic [7:0]   scan_out;
 
-  linnet_txs dut (
+  linnet_txs #(.LANES(LANES)) dut (
     .core_clk   (core_clk),
     .cfg_clk    (cfg_clk),
     .core_rst_n (core_rst_n),
@@ -70,6 +70,7 @@ module latency_tb;
   int record_worst = 0;
   int sum_count = 0;
   int record_count = 0;
+  int refused_offers = 0;
   int errors = 0;
 
   always @(posedge core_clk) begin
@@ -164,12 +165,17 @@ module latency_tb;
       cfg_write(tables[i][43:32], tables[i][31:0]);
     cfg_write(12'h010, 32'd1);
 
-    // Stream every beat with no gap
+    // Stream every beat with no gap. Three lanes are slower than the port, so
+    // coef_ready falls while both banks are full.
     @(posedge core_clk);
     for (int i = 1; i <= beat_count; i++) begin
       coef_valid <= 1'b1;
       coef_data  <= beats[i];
-      do @(posedge core_clk); while (!coef_ready);
+      @(posedge core_clk);
+      while (!coef_ready) begin
+        refused_offers = refused_offers + 1;
+        @(posedge core_clk);
+      end
     end
     coef_valid <= 1'b0;
 
@@ -179,11 +185,24 @@ module latency_tb;
       timeout = timeout + 1;
     end
 
+    $display("latency: %0d lanes, %0d blocks, %0d cycles with a beat offered and coef_ready low",
+             LANES, record_total, refused_offers);
     $display("latency: %0d half words, worst bank read to both sums %0d cycles (limit %0d)", sum_count, sum_worst, SUM_LIMIT);
     $display("latency: %0d records, worst last bank read to record %0d cycles (limit %0d)", record_count, record_worst, RECORD_LIMIT);
-    if (record_count != record_total)
+    $display("latency: worst coefficient %0d cycles, worst record %0d cycles", sum_worst, record_worst);
+    if (record_total == 0 || record_count != record_total) begin
+      $display("latency: %0d of %0d records", record_count, record_total);
       errors = errors + 1;
-    if (sum_count == 0 || sum_worst > SUM_LIMIT || record_worst > RECORD_LIMIT)
+    end
+    if (sum_count != beat_count - 4 * record_total) begin
+      $display("latency: %0d half words summed, %0d streamed", sum_count, beat_count - 4 * record_total);
+      errors = errors + 1;
+    end
+    if (refused_offers == 0) begin
+      $display("latency: no back-pressure, so this is not the sustained three-lane case");
+      errors = errors + 1;
+    end
+    if (sum_worst > SUM_LIMIT || record_worst > RECORD_LIMIT)
       errors = errors + 1;
     if (errors == 0)
       $display("latency: PASS");
