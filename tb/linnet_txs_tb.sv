@@ -1241,6 +1241,42 @@ module linnet_txs_tb #(
     reg_check(A_STATUS);
   endtask
 
+  // One full word, then three high halves with no low half between them: after a TABLE_PTR
+  // write, into the other table, and after a window read. Each of the four words must read
+  // back with the first word's low half in every lane.
+  task automatic held_half_reuse();
+    logic [31:0] low;
+    logic [7:0]  pointer [4];
+    bit          range [4];
+
+    pointer = '{8'h62, 8'h4F, 8'h15, 8'h2C};
+    range = '{1'b0, 1'b0, 1'b1, 1'b1};
+    low = model::rnd();
+
+    reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd()), range[0], pointer[0]});
+    reg_write(A_TABLE_DATA, low);
+    // Every high half differs from the held one, so a high-half write that replaced the
+    // held half always shows in the next word.
+    reg_write(A_TABLE_DATA, low ^ (model::rnd() | 32'h1));
+    reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd()), range[1], pointer[1]});
+    reg_write(A_TABLE_DATA, low ^ (model::rnd() | 32'h1));
+    reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd()), range[2], pointer[2]});
+    reg_write(A_TABLE_DATA, low ^ (model::rnd() | 32'h1));
+    reg_write(A_TABLE_PTR, {21'h0, 2'(model::rnd()), range[3], pointer[3]});
+    reg_check(A_TABLE_DATA);
+    reg_write(A_TABLE_DATA, low ^ (model::rnd() | 32'h1));
+    reg_check(A_TABLE_PTR);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int w = 0; w < 4; w++) begin
+        reg_write(A_TABLE_PTR, {21'h0, 2'(lane), range[w], pointer[w][7:1], 1'b0});
+        reg_check(A_TABLE_DATA);
+        reg_check(A_TABLE_DATA);
+      end
+    end
+    $display("tables: held low half reused by three lone high-half writes, 4 words read back from %0d lanes", LANES);
+  endtask
+
   task automatic test_tables();
     logic [31:0] value;
     logic [10:0] pointer;
@@ -1312,6 +1348,9 @@ module linnet_txs_tb #(
     reg_check(A_TABLE_DATA);
     reg_check(A_TABLE_DATA);
     readback_memory(1'b1, 1);
+
+    // High halves written alone reuse the held low half
+    held_half_reuse();
 
     // Cost registers and unmapped addresses
     for (int a = 12'h100; a <= 12'h1FF; a++) reg_write(12'(a), model::rnd());
