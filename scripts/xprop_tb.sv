@@ -259,9 +259,16 @@ module xprop_tb;
     cfg_in_reset = 1'b0;
 
     repeat (IDLE_CYCLES) @(posedge core_clk);
+    // The netlist keeps no register names, so its fault is forced on the
+    // core reset synchronizer's second stage, a net that synthesis keeps.
     if (inject_x) begin
+`ifdef NETLIST
+      $display("xprop: unknown forced on the core reset synchronizer (u_core_reset_sync.second_qn)");
+      force dut.\u_core_reset_sync.second_qn  = 1'bx;
+`else
       $display("xprop: unknown deposited on CTRL.ENABLE (u_regfile.enable_q)");
       dut.u_regfile.enable_q = 1'bx;
+`endif
     end
 
     read_expect(12'h000, 32'h5458_5301);
