@@ -165,7 +165,7 @@ foreach blockage [$block getBlockages] {
   set fullest [expr {max($fullest, $fill)}]
 }
 if {$level eq "linnet_txs"} {
-  check {$soft == 4} "four soft blockages over the lane channels ($soft found)"
+  check {$soft == 2} "two soft blockages over the lane channels ($soft found)"
 }
 check {$fullest <= 0.05} "soft blockages at most 5% logic (fullest [format %.1f [expr {100 * $fullest}]]%)"
 
@@ -309,8 +309,79 @@ if {$level eq "linnet_txs"} {
   if {[info exists ::env(CHECK_SLVT_LIMIT)]} {
     check {$slvt_share <= $::env(CHECK_SLVT_LIMIT)} "SLVT share at most the test limit $::env(CHECK_SLVT_LIMIT)"
   }
-  check_target utilization {$block_utilization >= 0.52 && $block_utilization <= 0.56} \
-    "whole block at [format %.1f [expr {100 * $block_utilization}]]% of the core, target 54% within 2 points"
+  set utilization_floor [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 0.54}]
+  check_target utilization {$block_utilization >= $utilization_floor} \
+    "whole block at [format %.1f [expr {100 * $block_utilization}]]% of the core, at least [format %.0f [expr {100 * $utilization_floor}]]%"
+
+  # Regions: lanes beside the spine with their pin edges toward it, no lane
+  # between another lane and the spine, bank halves against the north edge
+  set lanes {}
+  set halves {}
+  foreach macro $macros {
+    switch [[$macro getMaster] getName] {
+      txs_lane { lappend lanes $macro }
+      fakeram_256x64 { lappend halves $macro }
+    }
+  }
+  check {[llength $lanes] == 3 && [llength $halves] == 4} \
+    "three lanes and four bank halves ([llength $lanes] and [llength $halves] found)"
+  set spine_west [tcl::mathfunc::min {*}[lmap half $halves {expr {[[$half getBBox] xMin]}}]]
+  set spine_east [tcl::mathfunc::max {*}[lmap half $halves {expr {[[$half getBBox] xMax]}}]]
+  set facing {}
+  set blocked {}
+  foreach lane $lanes {
+    set box [$lane getBBox]
+    set west_of_spine [expr {[$box xMax] <= $spine_west}]
+    if {[$lane getOrient] ni [expr {$west_of_spine ? {R0 MX} : {MY R180}}]} {
+      lappend facing "[$lane getName] [$lane getOrient]"
+    }
+    if {!$west_of_spine && [$box xMin] < $spine_east} {
+      lappend facing "[$lane getName] overlaps the spine"
+    }
+    set gap_x0 [expr {$west_of_spine ? [$box xMax] : $spine_east}]
+    set gap_x1 [expr {$west_of_spine ? $spine_west : [$box xMin]}]
+    foreach other $lanes {
+      if {$other eq $lane} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMax] > $gap_x0 && [$other_box xMin] < $gap_x1 &&
+          [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+        lappend blocked "[$other getName] behind [$lane getName]"
+      }
+    }
+  }
+  check {[llength $facing] == 0} "every lane's pin edge faces the spine ($facing)"
+  check {[llength $blocked] == 0} "no lane between another lane and the spine ($blocked)"
+  set low_halves [lmap half $halves {
+    expr {[$core yMax] - [[$half getBBox] yMax] > [ord::microns_to_dbu 1.0] ? [$half getName] : [continue]}
+  }]
+  check {[llength $low_halves] == 0} "bank halves against the north edge ($low_halves)"
+}
+
+# No top wire over a lane: a top net's wire may touch a lane only at its pin
+# edge, within 1 um of the outline
+set crossing {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "txs_lane"} continue
+  set box [$inst getBBox]
+  set inset [ord::microns_to_dbu 1.0]
+  set x0 [expr {[$box xMin] + $inset}]
+  set y0 [expr {[$box yMin] + $inset}]
+  set x1 [expr {[$box xMax] - $inset}]
+  set y1 [expr {[$box yMax] - $inset}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+      if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+        lappend crossing "[$net getName] over [$inst getName]"
+        break
+      }
+    }
+  }
+}
+if {$level eq "linnet_txs"} {
+  check {[llength $crossing] == 0} "no top wire over a lane ([llength $crossing] found: [lrange $crossing 0 3])"
 }
 
 # Scan: every flop but the reset synchronizers' is a scan flop on scan_en

@@ -35,6 +35,9 @@ step bench signoff run signoff/linnet_txs.toml --only lock,design,bench,coverage
 step latency bash scripts/check_latency.sh
 step xprop bash scripts/check_xprop.sh
 
+# four lanes stay buildable from the parameter
+step four_lanes bash scripts/check_four_lanes.sh
+
 # both levels through global placement, four threads as in the recorded
 # runs, the top on views of the placed lane
 step place make place NUM_CORES=4 LANE_VIEW_STAGE=3_place

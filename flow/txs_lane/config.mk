@@ -40,8 +40,8 @@ export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
 # Outline, memory placement and pins are derived in floorplan.tcl.
-export DIE_AREA = 0 0 34.56 90.72
-export CORE_AREA = 0.216 0.27 34.344 90.45
+export DIE_AREA = 0 0 84.024 36.72
+export CORE_AREA = 0.216 0.27 83.808 36.45
 export MACRO_PLACEMENT_TCL = $(TXS_LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08
