@@ -194,23 +194,76 @@ top-broadcast:
 		RUN_SCRIPT=$(CURDIR)/flow/common/broadcast_report.tcl RUN_LOG_NAME_STEM=broadcast
 
 # Hand-off
-# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels,
-# from the routed databases.
+# GDS, LEF, Liberty and SPEF at each corner, the netlist with its scan chains
+# and the SDC of each mode, for both levels, from the routed databases.
 HANDOFF := $(CURDIR)/build/handoff
+CORNERS := slow typical fast
 
-handoff: lane-views top-views
+# SPEF at each corner, one session a corner like the Liberty views. The ORFS
+# final step writes a single 6_final.spef for no named corner.
+.PHONY: lane-spef top-spef
+
+lane-spef: $(foreach corner,$(CORNERS),$(LANE_VIEWS)/txs_lane_$(corner).spef)
+
+top-spef: $(foreach corner,$(CORNERS),$(TOP_VIEWS)/linnet_txs_$(corner).spef)
+
+# Written under a temporary name and renamed at the end, so that a session
+# that stops part way leaves no SPEF that make would take as up to date.
+$(LANE_VIEWS)/txs_lane_%.spef: $(LANE_RESULTS)/6_final.odb flow/common/spef_corners.tcl
+	mkdir -p $(LANE_VIEWS)
+	rm -f $@ $@.part
+	SPEF_DB=$< SPEF_FILE=$@.part SPEF_CORNER=$* \
+	$(call orfs,txs_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/spef_corners.tcl \
+		RUN_LOG_NAME_STEM=spef_$*
+	mv $@.part $@
+
+$(TOP_VIEWS)/linnet_txs_%.spef: $(TOP_RESULTS)/6_final.odb flow/common/spef_corners.tcl
+	mkdir -p $(TOP_VIEWS)
+	rm -f $@ $@.part
+	SPEF_DB=$< SPEF_FILE=$@.part SPEF_CORNER=$* \
+	$(call orfs,linnet_txs) run RUN_SCRIPT=$(CURDIR)/flow/common/spef_corners.tcl \
+		RUN_LOG_NAME_STEM=spef_$*
+	mv $@.part $@
+
+# The routed netlist is also the scan netlist, because the chains are
+# stitched in the database after global placement. The note says so.
+handoff: lane-views top-views lane-spef top-spef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/txs_lane $(HANDOFF)/linnet_txs
 	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/txs_lane/txs_lane.gds
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/txs_lane/txs_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/txs_lane/txs_lane.spef
-	cp $(LANE_VIEWS)/txs_lane.lef $(LANE_VIEWS)/txs_lane_*.lib $(HANDOFF)/txs_lane/
+	cp $(LANE_VIEWS)/txs_lane.lef $(HANDOFF)/txs_lane/
+	cp $(foreach corner,$(CORNERS),$(LANE_VIEWS)/txs_lane_$(corner).lib $(LANE_VIEWS)/txs_lane_$(corner).spef) $(HANDOFF)/txs_lane/
 	cp constraints/txs_lane_func.sdc constraints/txs_lane_shift.sdc $(HANDOFF)/txs_lane/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/linnet_txs/linnet_txs.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/linnet_txs/linnet_txs.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/linnet_txs/linnet_txs.spef
-	cp $(TOP_VIEWS)/linnet_txs.lef $(TOP_VIEWS)/linnet_txs_*.lib $(HANDOFF)/linnet_txs/
+	cp $(TOP_VIEWS)/linnet_txs.lef $(HANDOFF)/linnet_txs/
+	cp $(foreach corner,$(CORNERS),$(TOP_VIEWS)/linnet_txs_$(corner).lib $(TOP_VIEWS)/linnet_txs_$(corner).spef) $(HANDOFF)/linnet_txs/
 	cp constraints/linnet_txs_func.sdc constraints/linnet_txs_shift.sdc $(HANDOFF)/linnet_txs/
+	printf '%s\n' \
+		'Linnet-TXS hand-off views' \
+		'' \
+		'Each folder holds one level, taken from its routed database: txs_lane is' \
+		'the lane partition, which the top places three times, and linnet_txs is' \
+		'the top. Corners are slow (SS), typical (TT) and fast (FF).' \
+		'' \
+		'  LEVEL.gds              layout' \
+		'  LEVEL.lef              abstract' \
+		'  LEVEL_CORNER.lib       timing model' \
+		'  LEVEL_CORNER.spef      parasitics' \
+		'  LEVEL.v                netlist with scan chains' \
+		'  LEVEL_func.sdc         constraints, functional mode' \
+		'  LEVEL_shift.sdc        constraints, scan shift mode' \
+		'' \
+		'The netlist is also the scan netlist. Scan flops replace the plain flops' \
+		'after synthesis and the chains are stitched after global placement, so' \
+		'the routed netlist holds every chain: two in the lane, and eight at the' \
+		'top from scan_in[7:0] to scan_out[7:0], six of which pass through the' \
+		'lanes. No separate scan netlist is delivered.' \
+		'' \
+		'The ASAP7 extraction rules hold one RC model, so the three SPEF files of' \
+		'a level carry the same parasitics.' \
+		>$(HANDOFF)/README
 	ls -l $(HANDOFF)/*
 
 # Every level from the sources to GDS, then sign-off and the project's own
