@@ -55,9 +55,6 @@ else
   for model in "${cells[@]}"; do
     [ -f "$model" ] || fail "no cell model $model"
   done
-  grep -l "^[[:space:]]*initial\b" "${cells[@]}" "${memories[@]}" >"$out/initial.txt" &&
-    fail "initial values in $(tr '\n' ' ' <"$out/initial.txt")"
-
   # The kit has RVT models only. The LVT and SLVT cells have the same
   # functions, so the netlists are copied with every cell named as RVT.
   sources=()
@@ -77,8 +74,13 @@ else
     sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" >"$out/$level.v"
     sources+=("$out/$level.v")
   done
+
+  # Every flop and memory word must start unknown
+  grep -l "^[[:space:]]*initial\b" "${sources[@]}" "${cells[@]}" "${memories[@]}" >"$out/initial.txt" &&
+    fail "initial values in $(tr '\n' ' ' <"$out/initial.txt")"
+
   defines=(-DNETLIST)
-  limit=5400
+  limit=1800
 fi
 
 iverilog -g2012 "${defines[@]}" -o "$out/xprop.vvp" -s xprop_tb scripts/xprop_tb.sv "${sources[@]}" \
