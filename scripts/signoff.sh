@@ -31,6 +31,7 @@ step linnet_txs signoff run signoff/linnet_txs.toml -j 8
 # Project checks that the command does not make
 step latency bash scripts/check_latency.sh
 step xprop bash scripts/check_xprop.sh
+step xprop_netlist bash scripts/check_xprop.sh --netlist "$top_results/6_final.v" "$lane_results/6_final.v"
 step lane_scan bash scripts/check_scan_shift.sh txs_lane "$lane_results/6_final.odb"
 step top_scan bash scripts/check_scan_shift.sh linnet_txs "$top_results/6_final.odb" "$lane_results/6_final.odb"
 step flat_timing bash scripts/check_flat_timing.sh

@@ -14,18 +14,18 @@ export PLATFORM = asap7
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(LANE_VIEWS)/txs_lane_top.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(LANE_VIEWS)/txs_lane_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                         $(LANE_VIEWS)/txs_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                         $(LANE_VIEWS)/txs_lane_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
-                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                            $(LANE_VIEWS)/txs_lane_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
 # The lanes' layout comes from the lane's routed GDS.
@@ -50,8 +50,8 @@ export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
 # Outline, regions and pins are derived in floorplan.tcl.
-export DIE_AREA = 0 0 365.04 91.26
-export CORE_AREA = 0.216 0.27 364.824 90.99
+export DIE_AREA = 0 0 302.4 75.6
+export CORE_AREA = 0.216 0.27 302.184 75.33
 export MACRO_PLACEMENT_TCL = $(TXS_LEVEL_DIR)/floorplan.tcl
 # The macro placer only checks the fixed macros here, and a full-height lane
 # with any halo fails its fit check. The halos that count are the row cuts.
@@ -62,8 +62,12 @@ export PDN_TCL = $(TXS_LEVEL_DIR)/pdn.tcl
 
 # Placement
 # Scan chains are stitched by location once the cells have a place.
+# The spine holds about 5,400 um2 of rows beside the banks, and the top's
+# 3,360 um2 of cells fill it at 62%. At a target density of 0.62 the
+# decision unit's entries and the descriptor copies spilled into the open
+# rows west of the spine (run 14), so the target is 0.72.
 export POST_GLOBAL_PLACE_TCL = $(TXS_FLOW)/common/scan_stitch.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.72
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

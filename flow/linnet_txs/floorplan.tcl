@@ -1,32 +1,27 @@
-# linnet_txs floorplan: a 4:1 strip with a center spine
+# linnet_txs floorplan: lane 0 west of the spine, lanes 1 and 2 east of it
 
-# The banks cannot be turned, so an upright fakeram_256x128 (84 um) sets the
-# core height at 90.72 um (336 rows), bank and halos plus the rows that join
-# the spine to the south edge. The die adds 0.27 um above and below and
-# 0.216 um at each end, so that the outer rails and their vias lie inside it
-# and no strap ends on the edge as a pin. It is 91.26 um high, and 4:1 sets
-# the width at 365.04 um. From west to east:
+# At placement the top's own cells take 3,318 um2, the four bank halves
+# 2,809 um2 and each lane 2,057 um2 of cells and memories (runs 13 and 14),
+# 12,364 um2 in all with taps. 54% of that is a core of 22,900 um2. With
+# two 36.72 um lanes stacked and 1.62 um between them the core is 75.06 um
+# high (278 rows), and the die adds 0.27 um above and below and 0.216 um at
+# each end for the outer rails: 75.6 um high and, at 4:1, 302.4 um wide
+# (22,861 um2). The core is 301.968 x 75.06 um, 22,666 um2, so the block
+# starts at 54.5%. From west to east:
 #
-#   west column    0.00 -  10.80   clock entry, register port, bridge, registers
-#   lane 0        10.80 -  45.36   R0, pins east
-#   channel A     45.36 -  50.76
-#   lane 1        50.76 -  85.32   R0, pins east
-#   channel B     85.32 -  90.72
-#   bank 0        90.72 - 107.44   MY, pins east
-#   spine logic  107.44 - 193.84   ingress, read sequencer, crossbar, decision
-#   bank 1       193.84 - 210.56   R0, pins west
-#   channel C    210.56 - 215.96
-#   lane 2       215.96 - 250.52   MY, pins west
-#   channel D    250.52 - 255.92
-#   lane 3       255.92 - 290.48   MY, pins west
-#   east end     290.48 - 365.04   spare, kept free of cells
+#   west column    0.00 -  10.80   clock entry, register port, cfg_clk half of the bridge
+#   west block    10.80 -  94.82   lane 0 (R0, pins east) in the south half,
+#                                  open rows in the north half for the core half
+#                                  of the bridge, the register file and table loader
+#   channel       94.82 - 100.22
+#   spine        100.22 - 212.76   bank halves along the north edge, ingress between
+#                                  the two pairs, read sequencer and crossbar below
+#                                  them, decision unit in the south band
+#   channel      212.76 - 218.16
+#   east block   218.16 - 302.18   lane 1 (MY) north, lane 2 (MY) south, pins west
 #
-# The spine holds about 3,600 um2 of top cells once scan flops and repair
-# are counted, three quarters of it the decision unit. At 64.8 um wide it
-# was full at the placer's density, and 2,600 cells spilled past lane 3 to
-# the east end, so it is 86.4 um wide (about 45% used) and the east end is
-# left without rows. The west column holds about 260 um2. Each channel is
-# 5.4 um wide, for the lane pins' vias, hold and repair buffers.
+# No lane sits behind another, so every lane's pins face top logic and the
+# register port reaches the spine through rows.
 
 source $::env(TXS_FLOW)/common/floorplan_lib.tcl
 
@@ -34,64 +29,124 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
-set lane_width 34.56
-set bank_width 16.72
-set bank_height 84.0
+set core_right [microns [$core xMax]]
+set site 0.054
+set row_height 0.27
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
 
 # Lanes
-# Lanes 0 and 1 keep the hardened orientation, lanes 2 and 3 are mirrored
-# so that every lane's pins face the spine.
+set lane_width 84.024
+set lane_height 36.72
 set lanes [instances_of txs_lane]
-set lane_x {10.80 50.76 215.96 255.92}
-set lane_orient {R0 R0 MY MY}
-foreach lane $lanes x $lane_x orient $lane_orient {
-  place_macro -macro_name [$lane getName] -location [list $x $core_bottom] -orientation $orient
+if {[llength $lanes] != 3} {
+  error "floorplan: expected 3 lanes, found [llength $lanes]"
 }
+set east_x [expr {$core_right - $lane_width}]
+set north_y [expr {$core_top - $lane_height}]
+lassign $lanes lane_0 lane_1 lane_2
+place_macro -macro_name [$lane_0 getName] -location [list 10.8 $core_bottom] -orientation R0
+place_macro -macro_name [$lane_1 getName] -location [list $east_x $north_y] -orientation MY
+place_macro -macro_name [$lane_2 getName] -location [list $east_x $core_bottom] -orientation MY
 
 # Banks
-# Both banks are upright and flush with the north edge, with their pin
-# edges facing the spine logic between them. The rows under them join the
-# spine to the decision pins on the south edge.
-set banks [instances_of fakeram_256x128]
-set bank_y [expr {$core_top - $bank_height}]
-place_macro -macro_name [[lindex $banks 0] getName] -location [list 90.72 $bank_y] -orientation MY
-place_macro -macro_name [[lindex $banks 1] getName] -location [list 193.84 $bank_y] -orientation R0
+# Each bank is a pair of upright halves with their pin edges facing across
+# an 11.88 um channel, the west half mirrored. The two pairs stand against
+# the north edge with a 14.04 um gap between them for the ingress, under
+# the coefficient pins.
+set spine_west [expr {10.8 + $lane_width + 5.4}]
+set spine_east [expr {$east_x - 5.4}]
+set bank_width 16.72
+set bank_height 42.0
+set pair_channel 11.88
+set pair_gap 14.04
+set banks_width [expr {4 * $bank_width + 2 * $pair_channel + $pair_gap}]
+set bank_x0 [snap [expr {($spine_west + $spine_east - $banks_width) / 2.0}] $site]
+set bank_y [expr {floor(($core_top - $bank_height) / $row_height + 1e-6) * $row_height}]
 
-# Channels
-# The global placer keeps logic out of the four channels, so the lane pins
-# and the bank edges stay reachable. Repair buffers may still use them.
-foreach {x0 x1} {45.36 50.76  85.32 90.72  210.56 215.96  250.52 255.92} {
-  soft_blockage $x0 $core_bottom $x1 $core_top
+set bank_x {}
+set x $bank_x0
+foreach step [list [expr {$bank_width + $pair_channel}] [expr {$bank_width + $pair_gap}] \
+                   [expr {$bank_width + $pair_channel}] 0] {
+  lappend bank_x [snap $x $site]
+  set x [expr {$x + $step}]
 }
 
-# East end
-# The rows stop 1.08 um past lane 3, so the spare length holds no cells and
-# the placer cannot spread spine logic to it. A blockage there would leave
-# the taps of those rows stranded.
-set rows_end [dbu 291.60]
+set halves {}
+foreach bank {u_bank_0 u_bank_1} {
+  lappend halves [$block findInst $bank.u_low] [$block findInst $bank.u_high]
+}
+foreach half $halves x $bank_x orient {MY R0 MY R0} {
+  if {$half eq "NULL"} {
+    error "floorplan: bank half not found"
+  }
+  place_macro -macro_name [$half getName] -location [list $x $bank_y] -orientation $orient
+}
+set gap_west [expr {[lindex $bank_x 1] + $bank_width}]
+set gap_east [lindex $bank_x 2]
+
+# Channels
+# Lane pins and their vias, and repair buffers, use the channels beside the
+# lanes' pin edges; the global placer keeps logic out of them.
+set lane_top [expr {$core_bottom + $lane_height}]
+soft_blockage [expr {10.8 + $lane_width}] $core_bottom $spine_west $lane_top
+soft_blockage $spine_east $core_bottom $east_x $core_top
+
+# The 1.62 um between lanes 1 and 2 is all halo, so its rows go.
+set east_rows_start [dbu [expr {$east_x - 1.08}]]
+set gap_bottom [dbu [expr {$lane_top - 0.01}]]
+set gap_top [dbu [expr {$north_y + 0.01}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] <= $rows_end} continue
+  if {[$box yMin] < $gap_bottom || [$box yMax] > $gap_top} continue
+  if {[$box xMax] <= $east_rows_start} continue
   set name [$row getName]
-  set site [$row getSite]
+  set site_master [$row getSite]
   lassign [$row getOrigin] x y
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {($rows_end - $x) / $spacing}]
+  set sites [expr {($east_rows_start - $x) / $spacing}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
-    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+    odb::dbRow_create $block $name $site_master $x $y $orient HORIZONTAL $sites $spacing
   }
 }
 
+# Cost tables
+# The end-of-block and base-EOB tables are read in the decision input cycle
+# straight from the lanes' results. Left free, the placer pulls their 1,856
+# flops west to the register file that writes them (run 14), 120 um from
+# lanes 1 and 2, so they are held in the middle of the spine's south band,
+# between the lanes' pin edges. Other cells may share the region, whose
+# edges lie on the site and row grid so that legalization keeps every
+# member inside.
+set tables [odb::dbRegion_create $block cost_tables]
+$tables setRegionType INCLUSIVE
+set core_left [microns [$core xMin]]
+set tables_x0 [expr {$core_left + [snap [expr {120.0 - $core_left}] $site]}]
+set tables_x1 [expr {$core_left + [snap [expr {192.0 - $core_left}] $site]}]
+set tables_y1 [expr {$core_bottom + 89 * $row_height}]
+odb::dbBox_create $tables [dbu $tables_x0] [dbu $core_bottom] [dbu $tables_x1] [dbu $tables_y1]
+set table_group [odb::dbGroup_create $tables cost_tables]
+set table_flops 0
+foreach inst [$block getInsts] {
+  if {[string match {u_decision.u_costs.*} [$inst getName]]} {
+    $table_group addInst $inst
+    incr table_flops
+  }
+}
+puts "floorplan: $table_flops cost-table cells held in the spine's south band"
+
 # Pins
-# Coefficients enter on the north edge and decisions leave on the south
-# edge, both on M5 over the spine logic. Everything else is on the west
-# edge on M4, with the clocks in the middle.
-set spine_west 108.52
-set spine_east 192.76
-place_pins_along [port_names {coef_ready coef_valid coef_data[*]}] north M5 $spine_west $spine_east
-place_pins_along [port_names {dec_ready dec_valid dec_data[*]}] south M5 $spine_west $spine_east
+# Coefficients enter on the north edge over the gap between the bank pairs,
+# and decisions leave on the south edge over the middle of the spine, both
+# on M5. The register port, clocks, resets and scan are on the west edge on
+# M4, beside the open rows north of lane 0.
+place_pins_along [port_names {coef_ready coef_valid coef_data[*]}] north M5 \
+  [expr {$gap_west + 1.0}] [expr {$gap_east - 1.0}]
+place_pins_along [port_names {dec_ready dec_valid dec_data[*]}] south M5 120.0 195.0
 
 set west_pins [concat \
   [port_names {scan_in[*] scan_out[*] scan_en}] \
@@ -99,4 +154,4 @@ set west_pins [concat \
   [port_names {cfg_clk core_clk core_rst_n}] \
   [port_names {cfg_ack cfg_rdata[*]}] \
   [port_names {cfg_wdata[*]}]]
-place_pins_along $west_pins west M4 [expr {$core_bottom + 2.0}] [expr {$core_top - 2.0}]
+place_pins_along $west_pins west M4 [expr {$lane_top + 2.0}] [expr {$core_top - 1.0}]

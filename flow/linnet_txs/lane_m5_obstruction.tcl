@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   incr count
 }
-if {$count != 4} {
-  error "M5 obstructions: expected 4 lanes, found $count"
+if {$count != 3} {
+  error "M5 obstructions: expected 3 lanes, found $count"
 }
 puts "M5 routing obstruction over $count lanes"

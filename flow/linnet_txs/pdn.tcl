@@ -15,7 +15,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Standard cell rows and mesh
-# M5 and M6 pairs every 10.8 um take under 4% of either layer's tracks.
+# M5 pairs every 10.8 um and M6 pairs every 12.78 um take under 4% of their layers' tracks.
 # The lanes' M5 straps and the routing obstruction over them block the
 # top's M5 there, while M6 runs on across the lanes and lands on their pins.
 #
@@ -24,18 +24,16 @@ set_voltage_domain -power VDD -ground VSS
 # M6 (0.38 ohm a square) carried each lane's current up to 17 um sideways:
 # the whole sign-off run read 4.1% of drop on VDD at the lanes, against 2%.
 # Its stacks also drew M7 landings 1.6 um wide, over M7's 0.64 um limit.
-# Now M7 straps every 2.7 um join M6 to M8 at short steps, with no wide
-# landing. Supply analysis puts a block's current on its pins' nodes
-# nearest its centre line (y = 45.648 um for every lane), so the M6 pairs
-# are offset to cross the lanes on that line. Lanes alone, on the placed
-# floorplan: 28.8 mV with the first grid, 18.4 mV with M7 every 5.4 um,
-# and with M7 (0.288 um) every 2.7 um and the offset 8.6 mV on VDD and
-# 9.4 mV on VSS (1.2% and 1.3%).
+# M7 straps every 2.7 um now join M6 to M8 at short steps, with no wide
+# landing (run 12: 1.46% on VDD, 1.62% on VSS). Supply analysis puts a
+# block's current on its pins' nodes nearest its centre line, so an M6 pair
+# crosses each lane row on that line. The rows' centre lines, 18.63 um and
+# 56.97 um, are 38.34 um apart, three times the M6 pitch of 12.78 um.
 define_pdn_grid -name block -pins {M8 M9}
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.794
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 12.78 -offset 5.244
 add_pdn_stripe -grid block -layer M7 -width 0.288 -spacing 0.16 -pitch 2.7 -offset 1.08
 add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
@@ -51,7 +49,7 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Banks
 # Their supply pins are horizontal M4 bars under the block's M5 straps.
-define_pdn_grid -name banks -macro -cells fakeram_256x128 -halo {1.08 1.08 1.08 1.08}
+define_pdn_grid -name banks -macro -cells fakeram_256x64 -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid banks -layers {M4 M5}
 
 # Lanes

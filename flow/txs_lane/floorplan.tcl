@@ -20,16 +20,20 @@ set core_top [microns [$core yMax]]
 # Both stand upright and mirrored at the west end, so that their pin edges
 # face east into the logic and no east-west wire has to pass them. The
 # narrow range memory is against the north edge, the base memory against
-# the south edge 7.7 um further east, and the range memory's pins beside
+# the south edge 7.9 um further east, and the range memory's pins beside
 # the base memory leave through that channel. Placed pin edge to pin edge
 # across a 13 um channel, and with the range memory 40 um in, their pins
 # and the wires around them overflowed M2 and M4 at global route (453 and
-# 1,611 overflows, run 14).
+# 1,611 overflows, run 14). Each memory sits 0.54 um above a multiple of
+# 2.16 um (the common step of the rows and the M4 tracks) and 0.216 um east
+# of a multiple of 0.432 um (that of the sites and the M3 and M5 tracks),
+# as both did in run 8, so that their M4 pins meet the tracks as they did
+# there. Off that grid, a pin of the base memory's next to its own supply
+# bar kept a short through 20 passes of detailed routing.
 set base_memory [lindex [instances_of fakeram7_128x64] 0]
 set range_memory [lindex [instances_of fakeregfile_64x64] 0]
-set range_y [expr {$core_bottom + 30 * 0.27}]
-place_macro -macro_name [$range_memory getName] -location [list 0.216 $range_y] -orientation MY
-place_macro -macro_name [$base_memory getName] -location [list 17.712 $core_bottom] -orientation MY
+place_macro -macro_name [$range_memory getName] -location {0.216 7.02} -orientation MY
+place_macro -macro_name [$base_memory getName] -location {17.928 0.54} -orientation MY
 
 # Pins
 # All pins are on the east edge on M4, because M5 runs north and south. The
