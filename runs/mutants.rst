@@ -34,8 +34,7 @@ low half read from lane 2::
 
 The mutant list records it as ``101,control,caught,"test=tables,seed=4"``.
 The run was ``signoff run signoff/linnet_txs.toml --only
-lock,design,bench,mutants --out build/mut_helper/so1 -j 3`` on commit
-47718a0, and it passed (SIGNOFF PARTIAL, bench 16 of 16, mutants 2 of 2).
+lock,design,bench,mutants -j 3`` on commit 47718a0, and it passed (SIGNOFF PARTIAL, bench 16 of 16, mutants 2 of 2).
 
 =====================  ===================  ===================  ==================  ====================
 Figure                 first run            with the BUSY test   three lanes         with the held-half
@@ -80,3 +79,86 @@ The earlier survivor on the range memory's write clock
 This reasoning was traced by hand and not proved. The sign-off's own
 analysis left them as survivors. Coverage, the netlist simulations and the
 four-lane bench were not rerun with the new test.
+
+Lane partition
+--------------
+
+The lane's own sign-off (``signoff run signoff/txs_lane.toml``) makes its
+own draw of 30 mutants over ``txs_lane`` and its submodules and 20 in their
+control logic. It runs them through the top's testbench, with the mutant in
+every lane instance (``gen_lane[k].u_lane``). Its run on the RTL and
+testbench of 596fc9e passed both bars with four survivors::
+
+   survivor 9 (all): rtl/txs_lane.sv:316: u_range_costs.read_enable stuck at 1
+   survivor 13 (all): rtl/txs_lane.sv:308: '~table_range' stuck at 1 in 'table_write & ~table_range', in the logic of u_base_costs.write
+   survivor 98 (control): rtl/txs_lane.sv:103: lane_rst stuck at 0 as the condition of 'slot <= 4'd0;', in the logic of slot
+   survivor 108 (control): rtl/txs_lane_rate.sv:47: u_rate.valid_s5 stuck at 1 in 'valid_s5 && (first_s5 || !seen)', in the logic of u_rate.eob
+
+We traced each of them against the interface and the specification. None
+can change a record, a register read or a handshake, so no check was added
+to the testbench. The tool's own proof runs on the lane alone with free
+inputs, where a table write can meet a running candidate, and it reported
+mutant 13 as not equivalent in the first frame. The arguments below rest on
+what the top allows.
+
+* Survivor 9 is the top's survivor on the same line, and the reasoning given
+  above still holds. The extra reads also fall in range-table write cycles,
+  where the two-port macro reads a word that nothing uses.
+* Survivor 13 raises the base memory's write enable in every range-table
+  write. In that cycle the base memory's chip enable is low, because the
+  table port does not address the base table and the lane reads its own
+  tables only while a candidate is in its pipeline. A macro with its chip
+  enable low ignores its write enable. The address would be the walk's, not
+  the table port's, in any case. The two could meet only if a window write
+  reached the lane while a candidate ran, and the interface (Cost-memory
+  window) refuses every window access while the engine is running, which
+  lasts until the block's record has been taken. The test that would catch a
+  range write landing in the base table, a base load, a range load and a
+  base readback from every lane, is already the ``tables`` run's first table
+  load, and the mutant passes it.
+* Survivor 98 leaves the lane's input slot register (four bits, shifted from
+  ``rd_valid``) out of the core reset. The read sequencer clears its
+  ``rd_valid`` flops with the same reset, so the register is 0 after five
+  reset cycles, while the lane's control pipeline is held clear. The
+  shortest core reset that the specification allows (Clocks and resets,
+  32 ns) keeps the lane in reset for more than 30 ``core_clk`` cycles. The
+  ``reset_alone`` and ``reset_min`` runs reset the core in mid-block and
+  send new blocks afterwards, and the mutant passes them.
+* Survivor 108 lets the end-of-block tracking load in cycles without a
+  coefficient at stage 5 while no nonzero level has been seen. Inside a
+  candidate there are no such cycles. The lane reads one half word in its
+  slot of every group of four cycles, from the candidate's first half word
+  to its last, and a pass that has started always runs to its end
+  (specification, Data flow). Back-pressure on either port and gaps in
+  ``coef_valid`` only delay the start of a pass. Between candidates the
+  loaded values are never used. The result flops take the end of block at
+  the edge where the first idle cycle loads, and the next candidate's first
+  coefficient loads all three registers again. The ``stall`` run covers
+  both kinds of back-pressure and the ``workload`` run back-to-back passes.
+
+To check the three conditions that these arguments rely on, we bound a
+monitor into every lane and ran the twelve runs once on 596fc9e. It sat
+outside the testbench, which does not look inside the design, and was not
+kept. Over 2,492 candidates, 2,889 range-table write cycles and 648 releases
+of a lane reset it saw no cycle without a coefficient inside a candidate, no
+range-table write in a cycle with a base-memory read, and the slot register
+at 0 at every release.
+
+The mutants were run again with ``signoff run signoff/txs_lane.toml --only
+lock,design,bench,mutants -j 3`` on 596fc9e. It passed (SIGNOFF PARTIAL,
+bench 15 of 15, mutants 2 of 2) with the same draw, the same four
+survivors and the same figures. ``signoff run signoff/linnet_txs.toml
+--only lock,design,bench -j 3`` passed the top's bench (16 of 16, 768 cycles
+a block).
+
+=============  ==================  ==================
+Figure         lane sign-off       rerun (596fc9e)
+=============  ==================  ==================
+all modules    28 of 30 (93%)      28 of 30 (93%)
+control logic  18 of 20 (90%)      18 of 20 (90%)
+=============  ==================  ==================
+
+Mutant 6, an inverted bit of the range memory wrapper's read data register,
+was proved equivalent and left out of the counts. Coverage, the netlist
+simulations and the four-lane bench were not rerun, since neither the RTL
+nor the testbench changed.
