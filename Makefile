@@ -2,12 +2,10 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/flow
-NUM_CORES ?= 4
-# The top's routing stages run on eight threads, and results repeat only at
-# the same count.
+# Every stage runs on eight threads, detailed routing of the top on twelve,
+# and results repeat only at the same counts.
+NUM_CORES ?= 8
 TOP_ROUTE_CORES ?= 8
-# Detailed routing of the top (about four hours on eight threads) runs on
-# twelve, and repeats only at that count.
 TOP_DRT_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's

@@ -38,9 +38,9 @@ step xprop bash scripts/check_xprop.sh
 # four lanes stay buildable from the parameter
 step four_lanes bash scripts/check_four_lanes.sh
 
-# both levels through global placement, four threads as in the recorded
+# both levels through global placement, eight threads as in the recorded
 # runs, the top on views of the placed lane
-step place make place NUM_CORES=4 LANE_VIEW_STAGE=3_place
+step place make place NUM_CORES=8 LANE_VIEW_STAGE=3_place
 
 # constraints and taps of both levels
 step lane_early signoff run signoff/txs_lane.toml --early "$lane_db"

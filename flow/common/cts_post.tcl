@@ -137,6 +137,19 @@ foreach entry $::memory_clock_pins {
     $inst_name [$mterm getName] [$best getName] $best_arrival $target $best_distance]
   incr index
 }
+
+# Long macro clock wires
+# A level may cap the clock wires (MACRO_CLOCK_MAX_WIRE, um). The top's
+# macro clock buffers reach tree nets up to 150 um away, and such a wire
+# gave a buffer's input 515 ps of slew (run 16), so it gets repeaters.
+if {[info exists ::env(MACRO_CLOCK_MAX_WIRE)]} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(MACRO_CLOCK_MAX_WIRE)
+  foreach entry $::memory_clock_pins {
+    lassign $entry inst_name mterm
+    puts "$inst_name/[$mterm getName] after repeaters: [macro_pin_arrival $inst_name [$mterm getName]] ps"
+  }
+}
 global_connect
 
 # Constraints again

@@ -62,12 +62,8 @@ export PDN_TCL = $(TXS_LEVEL_DIR)/pdn.tcl
 
 # Placement
 # Scan chains are stitched by location once the cells have a place.
-# The spine holds about 5,400 um2 of rows beside the banks, and the top's
-# 3,360 um2 of cells fill it at 62%. At a target density of 0.62 the
-# decision unit's entries and the descriptor copies spilled into the open
-# rows west of the spine (run 14), so the target is 0.72.
 export POST_GLOBAL_PLACE_TCL = $(TXS_FLOW)/common/scan_stitch.tcl
-export PLACE_DENSITY = 0.72
+export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -84,6 +80,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export PRE_CTS_TCL = $(TXS_FLOW)/common/cts_pre.tcl
 export POST_CTS_TCL = $(TXS_FLOW)/common/cts_post.tcl
 export CTS_BALANCE_TCL = $(TXS_LEVEL_DIR)/cts_balance.tcl
+# Clock wires to the macros get repeaters every 60 um.
+export MACRO_CLOCK_MAX_WIRE = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export TXS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10

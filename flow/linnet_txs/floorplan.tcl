@@ -115,29 +115,14 @@ foreach row [$block getRows] {
 }
 
 # Cost tables
-# The end-of-block and base-EOB tables are read in the decision input cycle
-# straight from the lanes' results. Left free, the placer pulls their 1,856
-# flops west to the register file that writes them (run 14), 120 um from
-# lanes 1 and 2, so they are held in the middle of the spine's south band,
-# between the lanes' pin edges. Other cells may share the region, whose
-# edges lie on the site and row grid so that legalization keeps every
-# member inside.
-set tables [odb::dbRegion_create $block cost_tables]
-$tables setRegionType INCLUSIVE
-set core_left [microns [$core xMin]]
-set tables_x0 [expr {$core_left + [snap [expr {120.0 - $core_left}] $site]}]
-set tables_x1 [expr {$core_left + [snap [expr {192.0 - $core_left}] $site]}]
-set tables_y1 [expr {$core_bottom + 89 * $row_height}]
-odb::dbBox_create $tables [dbu $tables_x0] [dbu $core_bottom] [dbu $tables_x1] [dbu $tables_y1]
-set table_group [odb::dbGroup_create $tables cost_tables]
-set table_flops 0
-foreach inst [$block getInsts] {
-  if {[string match {u_decision.u_costs.*} [$inst getName]]} {
-    $table_group addInst $inst
-    incr table_flops
-  }
-}
-puts "floorplan: $table_flops cost-table cells held in the spine's south band"
+# The end-of-block and base-EOB tables (1,856 flops, written only through
+# the register port) are left to the placer, which puts them in the open
+# rows beside the register file. Held in the spine's south band by a region
+# (run 15), they filled the spine's rows, the ingress's descriptor copies
+# and the decision unit's parameter entries went to the open rows instead,
+# and global route overflowed in 4,939 cells where their buses cross the
+# bank halves. The decision input's lookup keeps its slack either way
+# (+21.3 ps free, +9.4 ps held, at placement).
 
 # Pins
 # Coefficients enter on the north edge over the gap between the bank pairs,

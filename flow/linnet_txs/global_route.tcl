@@ -11,11 +11,45 @@ set ::clock_tree_built 1
 source $::env(TXS_SDC)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
-# Port buffers first, so that their nets get global routes with the rest
+# Scan-out buffers beside their ports
+# Scan stitching leaves each scan_out buffer beside its chain's last flop or
+# lane, up to 220 um from the west edge, and a BUFx2 there drove scan_out[7]
+# at 400 ps of slew (run 16). Beside the port, the long wire becomes an
+# inner net that repair_design can buffer.
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "scan-out buffers moved beside their ports: $moved"
+
+# Port buffers, so that their nets get global routes with the rest
 source $::env(TXS_LEVEL_DIR)/port_buffers.tcl
-if {[txs_port_buffers] > 0} {
-  global_connect
-  detailed_placement
+txs_port_buffers
+global_connect
+detailed_placement
+
+# No top wire over a lane
+# The lane leaves M6 and M7 to the top, which draws its supply pairs and
+# straps there. Once they are drawn, routing obstructions on both layers
+# over each lane, 1 um inside its outline, keep the top's signals off them.
+set inset [ord::microns_to_dbu 1.0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "txs_lane"} continue
+  set box [$inst getBBox]
+  foreach layer_name {M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create [ord::get_db_block] $layer \
+      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
 }
 
 pin_access
