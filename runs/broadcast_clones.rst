@@ -16,22 +16,22 @@ the lane's routed views of run 13):
 
    make top-broadcast, flow/common/broadcast_report.tcl
 
-=============  =====  ========  ========  ========
-Register       Bits   lane 0    lane 1    lane 2
-=============  =====  ========  ========  ========
-``start_q``    1      494.6 ps  454.9 ps  452.7 ps
-``size_q``     2      648.7 ps  563.0 ps  562.7 ps
-``quant_q``    16     584.1 ps  607.3 ps  610.5 ps
-``rounding_q`` 16     599.4 ps  604.8 ps  609.1 ps
-``dequant_q``  16     676.9 ps  594.4 ps  597.5 ps
-``rd_data``    64     591.9 ps  625.2 ps  626.6 ps
-``tbl_we``     1      566.3 ps  492.8 ps  497.2 ps
-``tbl_re``     1      688.0 ps  613.3 ps  617.9 ps
-``tbl_sel``    1      696.5 ps  595.7 ps  603.7 ps
-``tbl_half``   1      527.4 ps  434.4 ps  441.5 ps
-``tbl_addr``   7      680.9 ps  581.1 ps  589.9 ps
-``tbl_wdata``  32     648.3 ps  547.4 ps  555.6 ps
-=============  =====  ========  ========  ========
+===============  =====  ========  ========  ========
+Register         Bits   lane 0    lane 1    lane 2
+===============  =====  ========  ========  ========
+``start_q``      1      494.6 ps  454.9 ps  452.7 ps
+``size_q``       2      648.7 ps  563.0 ps  562.7 ps
+``quant_q``      16     584.1 ps  607.3 ps  610.5 ps
+``rounding_q``   16     599.4 ps  604.8 ps  609.1 ps
+``dequant_q``    16     676.9 ps  594.4 ps  597.5 ps
+``rd_data``      64     591.9 ps  625.2 ps  626.6 ps
+``tbl_we``       1      566.3 ps  492.8 ps  497.2 ps
+``tbl_re``       1      688.0 ps  613.3 ps  617.9 ps
+``tbl_sel``      1      696.5 ps  595.7 ps  603.7 ps
+``tbl_half``     1      527.4 ps  434.4 ps  441.5 ps
+``tbl_addr``     7      680.9 ps  581.1 ps  589.9 ps
+``tbl_wdata``    32     648.3 ps  547.4 ps  555.6 ps
+===============  =====  ========  ========  ========
 
 Every lane registers these inputs at its pins, so each broadcast has a whole
 cycle less the lane's setup, and one copy keeps 434 ps or more to every
