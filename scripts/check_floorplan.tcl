@@ -325,8 +325,8 @@ if {$level eq "linnet_txs"} {
   }
   check {[llength $lanes] == 3 && [llength $halves] == 4} \
     "three lanes and four bank halves ([llength $lanes] and [llength $halves] found)"
-  set spine_west [tcl::mathfunc::min {*}[lmap half $halves {expr {[[$half getBBox] xMin]}}]]
-  set spine_east [tcl::mathfunc::max {*}[lmap half $halves {expr {[[$half getBBox] xMax]}}]]
+  set spine_west [expr {[llength $halves] ? [tcl::mathfunc::min {*}[lmap half $halves {expr {[[$half getBBox] xMin]}}]] : [$core xMax]}]
+  set spine_east [expr {[llength $halves] ? [tcl::mathfunc::max {*}[lmap half $halves {expr {[[$half getBBox] xMax]}}]] : [$core xMin]}]
   set facing {}
   set blocked {}
   foreach lane $lanes {
@@ -401,7 +401,7 @@ check {[llength $scan_flops] > 0 && $plain_flops == 0} \
 # The flow buffers the enable, so each SE net is followed back through
 # buffers to the port's net.
 proc enable_source {net} {
-  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
