@@ -419,127 +419,202 @@ full pass (runs 9 to 12) kept the 84 um bank, so its core was 90.72 um
 high and its die 365.04 x 91.26 um, and it started at 44.3% with an empty
 east end.
 
-The outline below is the plan's estimate from the trial synthesis and
-placements. The synthesis and placement of the three-lane RTL will replace
-these figures.
+The outline was sized from the first placement of the three-lane top
+(run 14), with each lane counted by its contents at its own placement in
+run 13:
 
-=====================  ==========  ===================================================
+=====================  ==========  ==============================================
 Contents               Area (um2)  Basis
-=====================  ==========  ===================================================
-top's own cells        3,450       at global placement (run 2)
+=====================  ==========  ==============================================
+top's own cells        3,318       run 14 placement (3,326 in run 16)
 four bank halves       2,809       4 x 16.72 x 42 um
-three lanes            6,198       3 x 2,066: 1,471 of cells (run 6), 595 of memory
-total                  12,457
-=====================  ==========  ===================================================
+three lanes, cells     4,387.5     3 x 1,462.5, lane placement of run 13
+three lanes, memories  1,785       3 x 595
+total with tap cells   12,364      run 14
+=====================  ==========  ==============================================
 
-At 54% these contents need a core of 12,457 / 0.54 = 23,070 um2, which at
-4:1 is 303.5 x 75.9 um. In rows of 0.27 um that is 281 rows, a core of
-303.5 x 75.87 um at 54.1%. The die adds the rail margins of the flow
-(0.27 um above and below, 0.216 um at each end) and comes to about
-304 x 76.4 um, some 23,220 um2, within the 23,300 um2 that the limits allow.
-Lanes are counted by their contents, not their outlines, in the project's
-utilization check. Note that the 3,450 um2 of top cells are counted before
-the clock tree, whose hold repair added 6,478 buffers in run 9.
+The plan had estimated 12,460 um2 and an outline of about 304 x 76.4 um.
+On that outline (303.912 x 76.41 um) run 14 started at 53.7%, under the
+54% start, so the outline was cut. At 54% the contents need a core of
+12,364 / 0.54 = 22,900 um2. The core height comes from the east block,
+where lanes 1 and 2 (36.72 um each) stack with 1.62 um of halo between
+them: 75.06 um, or 278 rows of 0.27 um. The die adds 0.27 um above and
+below and 0.216 um at each end for the outer rails, so it is 75.6 um high
+and, at 4:1, 302.4 um wide.
 
-From west to east the core holds four regions, all full height:
+========  ===================  ==========
+Outline   Size                 Area (um2)
+========  ===================  ==========
+die       302.4 x 75.6 um      22,861
+core      301.968 x 75.06 um   22,666
+========  ===================  ==========
 
-=============  =============  ====================================================================
-Region         Width (about)  Contents
-=============  =============  ====================================================================
-west column    11 um          clock entry, register-port pins, ``cfg_clk`` half of the bridge
-west block     84 um          lane 0 in one half, pins east; in the open rows of the other half
-                              the core half of the bridge, the register file, the table loader
-                              and the table readback select
-spine          114 um         the four bank halves upright along the north edge, each bank's two
-                              halves pin edge to pin edge, with the ingress under the coefficient
-                              pins; below them the read sequencer, crossbar and broadcast
-                              registers; in the south band the decision input stage with the
-                              end-of-block and base-EOB cost tables, then the cost pipeline,
-                              output queue and decision pins
-east block     84 um          lanes 1 (north) and 2 (south), stacked, pins west facing the spine
-=============  =============  ====================================================================
+The die stays under the 23,300 um2 limit. The block starts at 54.5% with
+the contents of run 14, and ``scripts/check_floorplan.tcl`` reads 54.6% on
+the placement of run 16. The check counts each lane by its placed cells and
+memories, not by its outline.
 
-The regions take about 293 um, and the rest of the core goes to the
-channels between each lane's pin edge and the spine. The channels carry the
-lane pins' vias and repair buffers and have soft blockages.
+From west to east the die holds six full-height regions (x from the die's
+west edge):
 
-Three rules hold whatever sizes synthesis gives: macros upright, no lane
-behind another lane, and a path in rows from the west column to the spine.
-No lane's nets cross another lane, and no net of the top runs over a lane.
-In run 12 lanes 0 and 3 sat behind lanes 1 and 2, every net to them crossed
-a lane on M6, and the detailed router needed 59 passes and still left four
-M5 shorts inside lanes 1 and 2. Here every lane's pin edge faces top logic,
-and the register port's nets reach the spine through the open rows beside
-lane 0. The crossbar and broadcast registers reach each lane from the
-spine's nearest edge, about 60 um at most, and placed timing decides which
-of them need clones. The end-of-block and base-EOB tables are read in the
-decision input cycle straight from the lanes' results, so they stay in the
-spine within about 75 um of every lane's pins, and only the
-register-to-register stages after them may move toward the south edge.
+=============  ================  ===================================================================
+Region         x (um)            Contents
+=============  ================  ===================================================================
+west column    0 to 10.80        clock entry, register-port pins, ``cfg_clk`` half of the bridge
+west block     10.80 to 94.82    lane 0 (R0, pins east) in the south half; in the open rows north of
+                                 it the core half of the bridge, the register file, the table
+                                 loader, the table readback select and the end-of-block and
+                                 base-EOB cost tables
+channel        94.82 to 100.22   lane 0's pin vias and repair buffers, soft blockage beside lane 0
+spine          100.22 to 212.76  the four bank halves along the north edge with the ingress between
+                                 the two pairs; below them the read sequencer and crossbar; the rest
+                                 of the decision unit in the south band
+channel        212.76 to 218.16  pin vias and repair buffers of lanes 1 and 2, soft blockage
+east block     218.16 to 302.18  lane 1 (MY) against the north edge, lane 2 (MY) against the south
+                                 edge, pins west
+=============  ================  ===================================================================
 
-The coefficient pins (66) are on the north edge over the ingress and the
-decision pins (130) on the south edge over the output queue, both on M5.
-Clocks, the register port, resets and scan pins (100) are on the west edge
-on M4.
+Each lane is 84.024 x 36.72 um. Lanes 0 and 2 sit on the core's south
+edge and lane 1 on its north edge, 1.62 um above lane 2. That gap is all
+halo, so its rows are removed. Each bank is a pair of upright halves whose
+pin edges face each other across 11.88 um, the west half mirrored, and the
+two pairs stand against the north edge with a 14.04 um gap between them
+for the ingress.
 
-The lane is hardened again on about 84 x 36.7 um, some 67% full, in place
-of the 34.56 x 90.72 um outline of run 8. Both cost memories stand upright
-near the context and rate logic, and the lane is placed R0, MX, MY or R180
-as its position needs. M5 runs vertically, so the lane's
-pins are on M4 along one short edge. At 342 pins that edge would fill about
-47% of its M4 tracks, so the table write and readback buses are 32 bits
-wide and the lane assembles its 64-bit table word itself. That leaves 279
-pins, about 39% of the tracks. The lane routes signals on M2 to M5 only,
-and its abstract is written without layer bloat, so M6 and M7 over every
-lane belong to the top, which uses them for power and the clock only.
+Three rules hold: macros upright, no lane behind another lane, and a path
+in rows from the west column to the spine. No lane's nets cross another
+lane, and no net of the top runs over a lane. In run 12 lanes 0 and 3 sat
+behind lanes 1 and 2, every net to them crossed a lane on M6, and the
+detailed router needed 59 passes and still left four M5 shorts inside
+lanes 1 and 2. Here every lane's pin edge faces top logic, and the register
+port's nets reach the spine through the open rows north of lane 0. The
+crossbar and broadcast registers reach each lane from the spine's nearest
+edge. On the placed top of run 16 every broadcast register keeps 434 ps or
+more to every lane with one copy, so none is cloned (run record Broadcast
+registers: clones, Three lanes).
+
+The end-of-block and base-EOB cost tables (1,856 flops) are not in the
+spine's south band, where the plan put them, but in the open rows north of
+lane 0, where the placer puts them when left free. Held in the south band
+by a placement region (run 15), they filled its rows and pushed about
+1,000 flops of the ingress's descriptor copies and the decision unit's
+parameter entries out to the open rows. Their buses then crossed the west
+bank pair, where M2 and M4 are closed, and global route was left with
+4,939 congested cells. The decision input's lookup does not need the
+tables near the lanes, because its path is deep logic (17 cells and one
+net of fanout 50) rather than distance. At placement it kept +19.4 ps with
+the tables free in run 16, against -5.3 ps with the region in run 15. The
+placed slack of each arrangement is in the run record Top on the
+three-lane floorplan (Cost tables).
+
+The coefficient pins (66) are on the north edge over the gap between the
+bank pairs, and the decision pins (130) on the south edge between x 120
+and 195 um, both on M5. Clocks, the register port, resets and scan pins
+(100) are on the west edge on M4, from y 38.99 to 74.33 um, beside the open
+rows rather than lane 0.
+
+The lane (run 13) has its 279 pins on M4 along its east edge, because M5
+runs vertically. At 342 pins that edge would have filled about 47% of its
+M4 tracks, so the table write and readback buses are 32 bits wide and the
+lane assembles its 64-bit table word itself. Both cost memories stand
+upright at the west end, mirrored so that their pin edges face east into
+the logic and no east-west wire has to pass them. The range memory is
+against the north edge and the base memory against the south edge, 7.9 um
+further east. With the pin edges facing each other across a 13 um channel,
+or with the range memory 40 um in, global route overflowed (453 and 1,611).
+Each memory sits 0.54 um above a multiple of 2.16 um and 0.216 um east of
+a multiple of 0.432 um, as run 8's did, so that its M4 pins meet the
+tracks the same way. Off that alignment a base-memory pin beside the
+memory's own M4 supply bar kept a short through 20 passes of detailed
+routing, and on it the route ended clean after four. The lane's
+utilization is 70.6% (cells and memories). The top places it R0 west of the spine and MY east
+of it, so that its pin edge faces the spine. The lane routes signals on M2
+to M5 only, and its abstract is written without layer bloat, so M6 and M7
+over every lane belong to the top, which uses them for power only.
 
 Power and clock
 ---------------
 
-The supply mesh and the block's supply pins are on M8 and M9 (1.6 um
-straps, M8 every 10.8 um and M9 every 21.6 um in run 12). Below them power
-uses the M1 and M2 followpins, M5 and M6 straps, and narrow M7 straps
-(0.288 um every 2.7 um) that join M6 to M8, over the lanes as well as the
-spine. In run 11 M6 reached the mesh by via stacks alone. Those stacks drew
-1.6 um M7 landings over M7's 0.64 um width limit (68 M7.W.2 markers) and
-fed each lane through up to 17 um of M6, for 4.12% of drop on VDD. With the
-M7 straps run 12 read 1.46% on VDD and 1.62% on VSS, against the top's
-share of 2%.
+The supply mesh and the block's supply pins are on M8 and M9. Below them
+power uses followpins and straps on M5, M6 and M7:
+
+======  ==========  ==========  ==============================================================
+Layer   Width (um)  Pitch (um)  Use
+======  ==========  ==========  ==============================================================
+M1, M2  0.018       row         followpins
+M5      0.12        10.8        pairs across the followpins and the banks' M4 supply bars,
+                                stopped at each lane
+M6      0.288       12.78       pairs joining M5 and the lanes' M5 supply pins
+M7      0.288       2.7         straps joining M6 to M8, over the lanes as well as the spine
+M8      1.6         10.8        mesh and supply pins
+M9      1.6         21.6        mesh and supply pins
+======  ==========  ==========  ==============================================================
+
+In run 11 M6 reached the mesh by via stacks alone. Those stacks drew 1.6 um
+M7 landings over M7's 0.64 um width limit (68 M7.W.2 markers) and fed each
+lane through up to 17 um of M6, for 4.12% of drop on VDD. With the M7
+straps run 12 read 1.46% on VDD and 1.62% on VSS, against the top's share
+of 2%. The three-lane grid has not been through the top's ``ir`` and
+``drc`` checks yet. They will be recorded with the sign-off of run 18.
 
 The supply analysis puts a block's current on its pins' nodes nearest its
-centre line, so each lane row gets an M6 supply pair on its own centre
-line. The two rows' centre lines are not a whole number of M6 pitches
-apart, so one pitch cannot serve both. The lane's signals stay on M2 to M5
-and its supply pins are its own M5 straps. The top's M5 supply stripes stop
-at each lane's edge, because the M5 routing obstruction over each lane is
-made before the grid. In run 12 it was made after the grid, 18 stripe
-segments ran over the lanes and two M5.S.1 markers followed in lane 2. The
-top reads the lane's abstract without its M5 obstructions, because the
-global router takes M6 capacity off above a block's own M5 obstructions,
-and the hand-off abstract keeps them. Straps are sized from the SRAM powers
-above and the workload's logic power, against 2% at the top and 1% in the
-lane, and the top's IR analysis charges each lane with its own logic and
-memory power at its supply pins.
+centre line, so an M6 pair must cross each lane row on that line. The
+rows' centre lines are at y 18.63 um (lanes 0 and 2) and 56.97 um
+(lane 1), 38.34 um apart. That is exactly three pitches of 12.78 um, so
+the M6 pairs cross both centre lines with one pitch. The M5 and M6 pairs
+take under 4% of their layers' tracks.
 
-``core_clk`` enters on the west edge and runs through the open rows beside
-lane 0 to the spine, where a tree of ``BUFx12f`` buffers starts. The
+The lane's signals stay on M2 to M5 and its supply pins are its own M5
+straps. The top's M5 supply stripes stop at each lane's edge, because the
+M5 routing obstruction over each lane is made before the grid. In run 12
+it was made after the grid, 18 stripe segments ran over the lanes and two
+M5.S.1 markers followed in lane 2. The top reads the lane's abstract
+without its M5 obstructions, because the global router takes M6 capacity
+off above a block's own M5 obstructions, and the hand-off abstract keeps
+them.
+
+M6 and M7 over each lane carry the top's supply and none of its signals.
+The global route step puts routing obstructions on both layers over each
+lane, 1 um inside its outline, after the grid is drawn. Made before the
+grid, they would stop the M6 pairs and M7 straps at each lane, as the M5
+obstruction stops the M5 stripes.
+
+Straps are sized from the SRAM powers above and the workload's logic power
+(about 15 mW a lane), against 2% at the top and 1% in the lane, and the
+top's IR analysis charges each lane with its own logic and memory power at
+its supply pins. Run 13 read 0.78% in the lane, an estimate because the
+memories' power rests on typical-only views.
+
+``core_clk`` enters on the west edge and runs through the open rows north
+of lane 0 to the spine, where a tree of ``BUFx12f`` buffers starts. The
 memories' and lanes' clock pins are taken off the clock net before the tree
 is built, so the builder does not give them a macro tree of their own. Once
 the tree exists, each such pin gets a clock buffer beside it, hung on the
 tree net whose arrival at the pin comes nearest its target. A memory's
-target is the registers' mean arrival. A lane clocks its flops about
-107 ps after its pin, so its target is that much earlier, less a further
-25 ps that goes to the lane-to-decision paths. As an example, in run 9 the
-top's registers saw core_clk at 379 ps at the slow corner, and lane 0's pin
-saw it at 246 ps.
+target is the registers' mean arrival. A lane clocks its flops one lane
+latency after its pin (108.7 ps at the slow corner in run 13's views), so
+its target is that much earlier, less a further 25 ps that goes to the
+lane-to-decision paths. Once the macros hang on the tree, every clock wire
+longer than 60 um gets repeaters. In run 16 the east bank pair's buffers
+hung on tree nets 120 to 148 um away, and one of them saw 515 ps of slew at
+its input. In run 18 the repeaters took 19 buffers on 12 nets, and the slow
+corner gave:
 
-The top has about 165 clock gates. In run 9 the branches below them arrived
-40 to 80 ps after the free registers, and hold repair added 6,478 buffers,
-with most of the misses on scan-in and flop data pins. The tree must
-therefore balance the gated branches against the free registers, for
-example by building the gated branches first and delaying the free
-registers' leaves to their latency, or by merging gates that share an
-enable. The chains are stitched
-again after the tree so that consecutive flops share a branch, which keeps
-the shift paths off the skew between branches. The aim is well under 2,000
-hold buffers at the top, with the count recorded before and after.
+=====================  ================  ==============
+Clock pins             Arrival (ps)      Target (ps)
+=====================  ================  ==============
+lanes 0, 1, 2          264.1, 235.4,     252.8
+                       231.6
+bank halves            348.1 to 378.7    386.5
+=====================  ================  ==============
+
+The top has about 165 clock gates. In run 9 the branches below them
+arrived 40 to 80 ps after the free registers, and hold repair added 6,478
+buffers, with most of the misses on scan-in and flop data pins. The tree
+therefore delays the free registers' early leaves toward the gated
+branches, and the chains are stitched again after the tree so that
+consecutive flops share a branch. In run 16 no leaf needed a delay, and the
+registers saw ``core_clk`` at 362.8 to 428.4 ps. Run 18 added 65 hold
+buffers at the tree and 840 at global route, 905 in all, and met hold on
+the global routes (+9.1 ps). The figures after detailed routing are not
+known yet and will be recorded with run 18.
