@@ -159,8 +159,10 @@ After the first full pass the plan was revised: three lanes, banks of two
 ``fakeram_256x64``, an outline for 54% at 4:1, no lane behind another lane,
 a register after the bridge's read decode, and gated clock branches
 balanced against the free registers. The revision was reviewed once more.
-Its findings are numbered on from the first round's. None of the tests or
-runs below has been made yet on the revised design.
+Its findings are numbered on from the first round's. The last column gives
+what has been run on the revised design so far (runs 13 to 18) and what is
+still to come. The detailed routing and sign-off of the top in run 18 are
+not recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +188,12 @@ runs below has been made yet on the revised design.
        against the empty east edge. A path in rows from the west column to
        the spine is a floorplan rule, and no net of the top runs over a
        lane.
-     - Top global route with no overflow, and no top net over a lane by
-       ``scripts/check_floorplan.tcl``; detailed route with no marker
-       inside a lane. Not yet run.
+     - Run 18: global route with no overflow, with M6 and M7 closed to
+       the top's signals over each lane. ``scripts/check_floorplan.tcl``
+       passes on the placed top of run 16, no top wire over a lane
+       included. A placed database has no routed wires, so that row means
+       little until the check runs on the routed top. Detailed route: to be recorded with
+       run 18.
    * - 11
      - Decision unit's cost tables placed in the south-east quadrant. The
        end-of-block and base-EOB lookup reads the lanes' results in the
@@ -199,9 +204,17 @@ runs below has been made yet on the revised design.
      - The decision input stage and both tables stay in the spine's south
        band, within about 75 um of every lane's pins. Only the
        register-to-register stages after them may move toward the south
-       edge.
-     - Placed timing of the decision input paths at SS, with the lanes
-       clocked as built, in a run record. Not yet run.
+       edge. Built otherwise: the tables are in the open rows north of
+       lane 0. Held in the south band by a region (run 15), they pushed
+       about 1,000 flops of descriptor copies and parameter entries to the
+       open rows, whose buses crossed the west bank pair, and global route
+       congested 4,939 cells. The lookup's slack is set by its depth (17
+       cells, one net of fanout 50), not by distance.
+     - Placed slack of the lookup at SS with ideal clocks, in the run
+       record Top on the three-lane floorplan (Cost tables): +19.4 ps with
+       the tables free in run 16 and -5.3 ps with the region in run 15,
+       both with the lanes clocked by the routed lane's views of run 13.
+       The routed figure waits for run 18's sign-off.
    * - 12
      - The revised power plan (followpins, sparse M5 and M6 straps, via
        stacks to M8) is run 11's grid. That grid drew 1.6 um M7 landings
@@ -212,8 +225,12 @@ runs below has been made yet on the revised design.
      - Narrow M7 straps (0.288 um every 2.7 um, the grid of run 12, which
        read 1.46% on VDD) over the lanes as well, and an M6 supply pair on
        each lane row's own centre line.
-     - The top's ``ir`` and ``drc`` checks of the whole sign-off run;
-       ``scripts/check_floorplan.tcl`` for the layer list. Not yet run.
+     - Grid of runs 14 to 18 as built: M7 straps of 0.288 um every 2.7 um
+       over the lanes too, and M6 pairs every 12.78 um, a pitch that
+       crosses both lane rows' centre lines (18.63 and 56.97 um).
+       ``scripts/check_floorplan.tcl`` passes on the placed top of run 16,
+       supply layers included. The top's ``ir`` and ``drc`` checks: to be
+       recorded with run 18's sign-off.
    * - 13
      - A lane of about 84 x 36.7 um with its 342 pins on one short edge.
        M5 runs vertically, so the pins go on M4 and fill about 47% of that
@@ -223,9 +240,10 @@ runs below has been made yet on the revised design.
      - The lane's table write and readback buses narrow to 32 bits, as
        wide as the register port, and the lane assembles its 64-bit table
        word (``tbl_half`` names the half). The lane keeps 279 pins.
-     - Lane placement and routing with no pin-access marker; the bench's
-       table load and readback through every lane (``tables``). Not yet
-       run.
+     - Run 13: lane global route with no overflow, detailed route clean
+       after four passes with no pin-access marker, and SIGNOFF PASS. The
+       bench's ``tables`` run reads back through lanes 0 to 2 and expects
+       0 from lane 3, and it passes in run 13's sign-off.
 
 The round also recomputed the revision's other figures and found no fault
 in them: the outline (12,457 um2 in a 303.5 x 75.87 um core is 54.1%, and
@@ -233,7 +251,9 @@ the die of about 304 x 76.4 um stays under 23,300 um2), the region widths,
 the lane at about 67%, the ten macros, the 768-cycle read schedule with the
 bank swap in the idle fourth slot, both latency chains (12 and 20 cycles),
 the SRAM power for IR, and the pin counts of the north, south and west
-edges (66, 130 and 100).
+edges (66, 130 and 100). The outline as built is smaller, 302.4 x 75.6 um
+at 54.5%, because the placed contents came to 12,364 um2 (specification,
+Floorplan).
 
 Changes to the plan
 -------------------
