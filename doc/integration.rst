@@ -10,27 +10,31 @@ registers and the handshakes are in the Linnet-TXS interface specification.
 Placement and pins
 ------------------
 
-The block is a strip of about 304 x 76.4 um, derived for 54% starting
-utilization at 4:1 in the Linnet-TXS specification (Floorplan). That outline
-is the plan's estimate from trial synthesis. No run has placed the
-three-lane design yet, and its first placement will set the final figure,
-within the 23,300 um2 that the limits allow. The last routed top (run 12)
-was the four-lane design on a 365.04 x 91.26 um die.
+The block is a strip of 302.4 x 75.6 um (22,861 um2, 4:1), under the
+23,300 um2 limit. Its core is 301.968 x 75.06 um in 278 rows, and the block
+starts at 54.6% of it on the placement of run 16. The Linnet-TXS
+specification (Floorplan) derives the outline from the placed contents of
+runs 13 and 14. Lane 0 sits in the south-west corner with open rows above
+it, lanes 1 and 2 are stacked at the east end, and the four bank halves
+stand along the north edge in the middle.
 
-Its pins are on three edges:
+Its pins are on three edges (positions in um from the die's south-west
+corner, as placed by the floorplan script):
 
-======  =====  =====  ==========================================================
-Edge    Layer  Pins   Signals
-======  =====  =====  ==========================================================
-north   M5     66     ``coef_valid``, ``coef_ready``, ``coef_data``
-south   M5     130    ``dec_valid``, ``dec_ready``, ``dec_data``
-west    M4     100    clocks, resets, register port, ``scan_en``, scan chains
-east                  none
-======  =====  =====  ==========================================================
+======  =====  =====  ==========================  ==========================================================
+Edge    Layer  Pins   Span                        Signals
+======  =====  =====  ==========================  ==========================================================
+north   M5     66     x 150.5 to 162.5            ``coef_valid``, ``coef_ready``, ``coef_data``
+south   M5     130    x 120 to 195                ``dec_valid``, ``dec_ready``, ``dec_data``
+west    M4     100    y 38.99 to 74.33            clocks, resets, register port, ``scan_en``, scan chains
+east                                              none
+======  =====  =====  ==========================  ==========================================================
 
-Signals use M1 to M7 inside the block. The supply pins ``VDD`` and ``VSS`` are the block's M8 and
-M9 straps (1.6 um wide, M9 at a 21.6 um pitch in run 12), which the chip
-grid must join from above.
+The north pins stand over the gap between the two bank pairs, where the
+ingress is, and the west pins beside the open rows north of lane 0.
+Signals use M1 to M7 inside the block. The supply pins ``VDD`` and ``VSS``
+are the block's M8 and M9 straps, 1.6 um wide, M8 every 10.8 um and M9
+every 21.6 um, which the chip grid must join from above.
 
 Contents
 --------
@@ -48,14 +52,16 @@ Macro                   Count  Use                              Power for IR
 ======================  =====  ===============================  =================
 
 The static drop is shared out as 2% at the top and 1% in the lane, 3% per
-rail in all. Run 12 read 1.46% on VDD and 1.62% on VSS at the top of the
-four-lane design, and run 8 read 0.78% in the lane. Both come from the
-previous floorplan, so for the three-lane block they are only estimates.
+rail in all. The lane of run 13 reads 0.78%, an estimate because the
+memories' power rests on typical-only views. The top's drop on the
+three-lane grid is not known yet and will be recorded with the sign-off of
+run 18. The four-lane top of run 12 read 1.46% on VDD and 1.62% on VSS on
+the previous floorplan.
 
 With three lanes, eight 16x16 candidates take 768 cycles a block sustained,
 and the block holds ``coef_ready`` low while both coefficient banks are
-full. No bench run of the three-lane RTL is recorded yet. The four-lane
-design measured 516 cycles a block (bench ``workload``).
+full. The bench on the three-lane RTL passes in the lane's sign-off of
+run 13 and measures 768 cycles a block (``workload``).
 
 Clocks and resets
 -----------------
@@ -116,33 +122,29 @@ Views
 
 The hand-off views (GDS, LEF, Liberty at the slow, typical and fast
 corners, the scan netlist, SPEF and the SDC of each mode) are built by the
-Makefile from the routed database. The three-lane design has not been
-routed yet, so no views of it are delivered.
+Makefile from the routed database. The lane of run 13 is routed and
+signed off, but the top's detailed routing of run 18 is not recorded yet,
+so no views of the three-lane block are delivered.
 
 Open
 ----
 
-The block is not signed off. These items are open for the three-lane
-design, and none of the runs they need has been made yet:
+The block is not signed off, although the lane is (run 13, SIGNOFF PASS).
+The top of run 18 has a global route with no overflow, and setup and hold
+met on it after repair (+10.2 ps and +9.1 ps, the flow's figures at the
+slow corner, with 905 hold buffers in all). Its detailed routing and
+sign-off are not recorded yet, and these items wait for them:
 
-* Synthesis and placement, which replace the plan's outline and region
-  widths with measured figures and show whether 54% holds. The four-lane
-  floorplan of runs 9 to 12 started at 44.3%.
-* The lane hardened again on about 84 x 36.7 um with its 279 pins on one
-  short edge, placed and routed with no pin-access marker.
-* The top's global route with no overflow and no top net over a lane, and
-  its detailed route with no marker inside a lane. Run 12 ended with four
-  M5 shorts inside lanes 1 and 2 from nets that crossed them.
-* Placed timing at SS of the decision input paths, whose cost tables stay
-  in the spine within about 75 um of every lane's pins.
-* The power grid with M7 straps over the lanes and an M6 supply pair on each
-  lane row, through the top's ``ir`` and ``drc`` checks.
-* A clock tree that balances the gated branches against the free registers,
-  with the chains stitched again after it. Run 9 needed 6,478 hold buffers,
-  and the aim is well under 2,000.
-* The bench on the three-lane RTL: the sustained 768-cycle workload with
-  both latencies, the back-pressure on ``coef_ready`` costing no lane
-  cycle, the register access times, and table load and readback through
-  every lane.
+* The detailed route with no marker inside a lane, and
+  ``scripts/check_floorplan.tcl`` on the routed top for no top wire over a
+  lane. Run 12 ended with four M5 shorts inside lanes 1 and 2 from nets
+  that crossed them. Run 18 closes M6 and M7 over the lanes to the top's
+  signals.
+* Routed timing at SS of the decision input paths. Their cost tables are
+  in the open rows north of lane 0, and the lookup kept +19.4 ps at
+  placement (run 16).
+* The top's ``ir`` and ``drc`` checks on the three-lane grid.
+* Hold after detailed routing, against run 9's 6,478 buffers and the aim
+  of well under 2,000.
 * Timing of the register read path with its registered decode, at SS on the
   routed top.
