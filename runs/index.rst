@@ -23,6 +23,12 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 10     linnet_txs  global route         +12.5     0          -63.6    392       n/a    19,138 um2   ``top_route.rst``
 11     linnet_txs  GDS, sign-off        -166.2    -5,754.6   -290.4   392       1      19,613 um2   ``top_first_signoff.rst``
 12     linnet_txs  GDS, sign-off        -33.0     -51.5      +4.4     0         4      19,677 um2   ``top_rebuild.rst``
+13     txs_lane    GDS, sign-off        +13.8     0          +6.8     0         0      1,526 um2    ``lane_three_lanes.rst``
+14     linnet_txs  global placement     +21.3     0          -120.2   not run   n/a    3,318 um2    ``top_three_lanes.rst``
+15     linnet_txs  global route         -5.3      0          -119.9   4,939     n/a    3,339 um2    ``top_three_lanes.rst``
+16     linnet_txs  global route         +2.8      0          -33.8    0         n/a    3,326 um2    ``top_three_lanes.rst``
+17     linnet_txs  clock tree           +4.3      0          -63.5    not run   n/a    3,326 um2    ``top_three_lanes.rst``
+18     linnet_txs  global route         +10.2     0          +9.1     0         n/a    3,326 um2    ``top_three_lanes.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -39,3 +45,17 @@ column counts the detailed router's last markers. Run 12 rebuilds the top
 from synthesis on the lane of run 8, on the flow of commit ``c67abd5``
 (detailed routing on twelve threads) with the sign-off constraints of
 commit ``8534bdf``; its figures are the sign-off's, hold at FF.
+
+Runs 13 to 18 are the three-lane RTL of commit ``f14807c``, every stage on
+eight threads. Run 13 is the lane on the flow of commit ``596fc9e``, its
+figures the sign-off's (hold at FF, cell area the sign-off's). Run 14 is
+the top placed on views of run 13's placed lane, to size the outline; runs
+15 to 18 read the routed lane's views. Run 15 held the cost tables in a
+region and was stopped in global route (its overflow column counts
+congested cells after five extra iterations); run 16 left them to the
+placer and was stopped before detailed routing for two slew misses; run 17
+limited the macro clock buffers' reach and was stopped after the tree; run
+18 (flow of commit ``806b8ba``) puts repeaters on the macro clock wires.
+Their placed WNS, hold and cell area are the flow's at placement or after
+the tree; the WNS and hold of runs 16 and 18 are the flow's after repair
+on the global routes.
