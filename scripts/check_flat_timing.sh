@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Flat timing of linnet_txs through its four lanes, in OpenSTA.
+# Flat timing of linnet_txs through its lanes, in OpenSTA.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
