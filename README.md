@@ -91,10 +91,10 @@ Open:
   `u_dist.distortion`) keep an unknown in four-state simulation, because
   synthesis folds their clear into logic of the form `Q & ~Q`. Hardware is
   not affected; a reset on the two accumulators would fix it in simulation
-  but changes the signed-off lane. On run 12's routed netlist `scan_out`
-  was also unknown after reset, because the stitched chains end on flops
-  without a reset. The check has not yet run on the three-lane routed
-  netlists.
+  but changes the signed-off lane. On run 18's netlist after global route,
+  with the routed lane, `scan_out[6:0]` are unknown from the end of reset,
+  because the stitched chains end on flops without a reset. The check has
+  not yet run on a routed top.
 - The scan shift simulation has no delays, so it proves order and polarity,
   not shift timing.
 - `make signoff` from a clean checkout has not been run on this build, so
