@@ -125,3 +125,41 @@ Slew violators after repair          not reached    6              0
 Run 18 went on to detailed routing with no overflow and setup and hold met
 on the global routes. Its hold buffers, 905 in all, are well under the
 2,000 that the plan aims at; run 9 had 6,478.
+
+Detailed routing
+----------------
+
+Run 18's detailed routing started at 01:06 on twelve threads and had not
+ended when the session's runs stopped. Its first four passes:
+
+.. code-block:: text
+
+   pass     0       1       2       3
+   markers  14155   3528    2987    751
+   minutes  19      32      30      38
+   cores    9.1     8.2     7.0     4.4   (CPU time over elapsed time)
+
+Pass 3 left 751 markers, mostly eolKeepOut, metal spacing and shorts on M2
+to M4, against run 12's 863 at the same pass. Each pass takes as long as
+run 12's did, and the router keeps fewer than nine of its twelve threads
+busy. Nothing of the routed top is measured yet: no GDS, sign-off, flat
+timing, routed floorplan check or IR drop.
+
+A trial beside it took run 18's database after global route and routed it
+globally again with the layer adjustment raised on M2 (0.5) and M3 (0.4)
+from the platform's 0.25 on every layer, then ran the detailed router's
+first passes on six threads. Global route still had no overflow, and M2
+demand fell from 93,277 to 70,031 of its tracks:
+
+=====================================  ==================  ==================
+Figure                                 run 18              trial
+=====================================  ==================  ==================
+M2, M3, M4 usage at global route       34.2, 30.3, 32.7%   38.8, 34.7, 35.5%
+Markers after pass 0                   14,155              11,959
+CPU time of pass 0                     2 h 51 min          2 h 20 min
+=====================================  ==================  ==================
+
+The usage percentages are of each run's own derated resources, so the
+trial's are of fewer M2 and M3 tracks. Fifteen percent fewer first-pass
+markers is not yet a reason to change the flow; the later passes decide
+it, and they were not reached.
