@@ -28,7 +28,7 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 15     linnet_txs  global route         -5.3      0          -119.9   4,939     n/a    3,339 um2    ``top_three_lanes.rst``
 16     linnet_txs  global route         +2.8      0          -33.8    0         n/a    3,326 um2    ``top_three_lanes.rst``
 17     linnet_txs  clock tree           +4.3      0          -63.5    not run   n/a    3,326 um2    ``top_three_lanes.rst``
-18     linnet_txs  detailed route [a]   +10.2     0          +9.1     0         751    3,326 um2    ``top_three_lanes.rst``
+18     linnet_txs  detailed route [a]   +10.2     0          +9.1     0         383    3,326 um2    ``top_three_lanes.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -56,8 +56,8 @@ congested cells after five extra iterations); run 16 left them to the
 placer and was stopped before detailed routing for two slew misses; run 17
 limited the macro clock buffers' reach and was stopped after the tree; run
 18 (flow of commit ``806b8ba``) puts repeaters on the macro clock wires.
-[a] Run 18's detailed routing was stopped with the session after four
-passes; its DRC column counts the markers after the fourth pass, and its
+[a] Run 18's detailed routing was stopped with the session after five
+passes; its DRC column counts the markers after the fifth pass, and its
 WNS and hold are the flow's on the global routes.
 Their placed WNS, hold and cell area are the flow's at placement or after
 the tree; the WNS and hold of runs 16 and 18 are the flow's after repair

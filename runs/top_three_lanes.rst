@@ -134,15 +134,15 @@ ended when the session's runs stopped. Its first four passes:
 
 .. code-block:: text
 
-   pass     0       1       2       3
-   markers  14155   3528    2987    751
-   minutes  19      32      30      38
-   cores    9.1     8.2     7.0     4.4   (CPU time over elapsed time)
+   pass     0       1       2       3       4
+   markers  14155   3528    2987    751     383
+   minutes  19      32      30      38      35
+   cores    9.1     8.2     7.0     4.4     2.8   (CPU time over elapsed time)
 
 Pass 3 left 751 markers, mostly eolKeepOut, metal spacing and shorts on M2
-to M4, against run 12's 863 at the same pass. Each pass takes as long as
-run 12's did, and the router keeps fewer than nine of its twelve threads
-busy. Nothing of the routed top is measured yet: no GDS, sign-off, flat
+to M4, against run 12's 863 at the same pass, and pass 4 left 383. Each
+pass takes as long as run 12's did, and as the markers thin out the router
+keeps fewer of its twelve threads busy (2.8 in pass 4). Nothing of the routed top is measured yet: no GDS, sign-off, flat
 timing, routed floorplan check or IR drop.
 
 A trial beside it took run 18's database after global route and routed it

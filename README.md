@@ -26,8 +26,8 @@ off on its own: its whole sign-off run on the routed lane gives SIGNOFF PASS
 top has been rebuilt for three lanes on the new 302.4 x 75.6 um outline and
 taken through global route with no overflow and setup and hold met on the
 global routes (run 18, `runs/top_three_lanes.rst`). Its detailed routing
-had not finished when the session's runs stopped (751 markers after its
-fourth pass, each pass 19 to 38 minutes on twelve threads), so the top has
+had not finished when the session's runs stopped (383 markers after its
+fifth pass, each pass 19 to 38 minutes on twelve threads), so the top has
 no GDS, no whole sign-off run and no routed figures yet. The misses of run
 12 were measured on the four-lane build that this one replaces, and they
 have left `signoff/pending`. The top's rows of `runs/signoff.csv` are still
@@ -51,7 +51,7 @@ twelve.
 | Top, routed, sign-off timing | setup and hold >= 0 | not yet measured (open); +10.2 ps and +9.1 ps on the global routes | run 18, flow's figures |
 | Top, flat timing across the lanes | setup and hold >= 0 | not yet run on the three-lane build (open) | `scripts/check_flat_timing.sh` |
 | Top, global route | no overflow | 0 overflow, 23.9% of the resources | run 18 |
-| Top, detailed routing | no markers | 751 markers after 4 passes, stopped unfinished (open) | run 18 |
+| Top, detailed routing | no markers | 383 markers after 5 passes, stopped unfinished (open) | run 18 |
 | Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate); top not yet measured (open) | run 13 sign-off `ir` |
 | DRC, LVS | clean | lane clean; top open | run 13 sign-off |
 | Hold buffers at the top | well under 2,000 | 905 (65 at the tree, 840 at global route) | run 18 |
@@ -82,7 +82,7 @@ Open:
 
 - The top's detailed routing, GDS and whole sign-off run on the three-lane
   build (run 18). Its detailed routing is slow: passes of 19 to 38 minutes,
-  with the router keeping four to nine of its twelve threads busy, and it
+  with the router keeping three to nine of its twelve threads busy, and it
   must start again from run 18's global routes. A trial with more global
   route adjustment on M2 and M3 gave 15% fewer first-pass markers; its
   later passes were not reached (`runs/top_three_lanes.rst`).
