@@ -123,17 +123,23 @@ top-grt: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_1_grt.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_DRT_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Detailed-route ECO: the nets on the router's last markers are routed again
-# (flow/linnet_txs/eco_route.tcl), and 5_route.odb, the stock step's copy of
-# 5_3_fillcell.odb, is replaced. Run after top-route. It is not yet part of
-# 'make signoff', since it has not run to its end on the top.
+# Timing ECO on the routed top (flow/common/eco_timing.tcl): the routed
+# wires are extracted and read at both corners, and setup and hold that
+# miss by more than the margins (ps) are mended by swapping cells on the
+# failing paths between the R, L and SL flavours, which share layout and
+# pins, so that no wire changes. 5_route.odb, the stock step's copy of
+# 5_3_fillcell.odb, is replaced; with nothing to mend it is written out
+# unchanged.
+ECO_SETUP_MARGIN ?= 2
+ECO_HOLD_MARGIN ?= 2
 top-eco: $(TOP_RESULTS)/5_3_fillcell.odb
-	$(call orfs,linnet_txs) NUM_CORES=$(TOP_DRT_CORES) run \
-		RUN_SCRIPT=$(CURDIR)/flow/linnet_txs/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_IN_DB=$(TOP_RESULTS)/5_3_fillcell.odb \
-		ECO_IN_DRC=$(TOP_REPORTS)/5_route_drc.rpt \
 		ECO_OUT_DB=$(TOP_RESULTS)/5_route.odb \
-		ECO_OUT_DRC=$(TOP_REPORTS)/5_4_eco_drc.rpt
+		ECO_OUT_SDC=$(TOP_RESULTS)/5_route.sdc \
+		ECO_OUT_REPORT=$(TOP_REPORTS)/5_4_eco.rpt \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 top-final: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-finish do-gds
@@ -269,6 +275,8 @@ handoff: lane-views top-views lane-spef top-spef
 signoff:
 	$(MAKE) lane-final
 	$(MAKE) lane-views LANE_VIEW_STAGE=6_final
+	$(MAKE) top-route
+	$(MAKE) top-eco
 	$(MAKE) top-final
 	$(MAKE) handoff
 	bash scripts/signoff.sh

@@ -11,6 +11,17 @@ set ::clock_tree_built 1
 source $::env(TXS_SDC)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
+# Layer adjustment beyond the platform's 0.25, as layer and fraction pairs
+# (TXS_GRT_ADJUST in config.mk). Pins and the cells' own wires crowd M2
+# and M3, and the detailed router's first pass met most of its markers
+# there.
+if {[env_var_exists_and_non_empty TXS_GRT_ADJUST]} {
+  foreach {layer fraction} $::env(TXS_GRT_ADJUST) {
+    set_global_routing_layer_adjustment $layer $fraction
+  }
+  puts "layer adjustment: $::env(TXS_GRT_ADJUST)"
+}
+
 # Scan-out buffers beside their ports
 # Scan stitching leaves each scan_out buffer beside its chain's last flop or
 # lane, up to 220 um from the west edge, and a BUFx2 there drove scan_out[7]

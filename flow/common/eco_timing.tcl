@@ -1,0 +1,174 @@
+# Timing ECO on the routed database by threshold-voltage swaps, either level
+#
+# Detailed routing repairs nothing, and timing on extracted wires differs
+# from the global-route estimate that the last repair saw. This stage
+# extracts the routed wires, reads them at both corners, and mends setup
+# and hold that miss by more than the ECO margins by swapping cells on the
+# failing paths between the R, L and SL flavours of the same cell. The
+# flavours share their layout and pins, so no wire changes and the stage
+# needs no routing: the final stage only writes the GDS again. A swap that
+# would take the other check below its margin is undone. With nothing to
+# mend the database is written out unchanged.
+#
+# Routing the nets of new buffers again on a routed database was tried
+# first (the lane, 239 hold buffers): the detailed router met 132,795
+# markers in a third of its first pass and crashed, with and without the
+# global routes read back. That route ECO is not used.
+#
+#   in:  ECO_IN_DB (the routed, filled database)
+#   out: ECO_OUT_DB, ECO_OUT_SDC, ECO_OUT_REPORT (each swap, and the slack
+#        before and after)
+#   margins (ps): ECO_SETUP_MARGIN, ECO_HOLD_MARGIN
+#
+# Run through the flow's Makefile ('run' with RUN_SCRIPT), which sets the
+# platform's variables and the level's SDC (TXS_SDC).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design [file tail $::env(ECO_IN_DB)] 5_1_grt.sdc
+
+set ::clock_tree_built 1
+source $::env(TXS_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set report [open $::env(ECO_OUT_REPORT) w]
+
+proc eco_log {text} {
+  puts $text
+  puts $::report $text
+}
+
+# Routed wires, extracted and read at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_in.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Worst slacks in ps
+proc eco_slack {kind} {
+  # worst_slack_cmd returns seconds; the SDC's unit is ps.
+  return [expr {[sta::worst_slack_cmd $kind] * 1e12}]
+}
+
+# The flavour of a master, and its sibling in another flavour
+proc eco_flavour {name} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} { return $flavour }
+  return ""
+}
+proc eco_sibling {master flavour} {
+  set name [$master getName]
+  regsub {_ASAP7_75t_(SL|L|R)$} $name "_ASAP7_75t_$flavour" sibling
+  return [$::db findMaster $sibling]
+}
+
+# Data-path cells of a path end: instances driving a pin on the path,
+# leaving out clock-network cells and macros.
+proc eco_path_insts {path_end} {
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    if {![string match *dbITerm* $iterm]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+    if {[eco_flavour [[$inst getMaster] getName]] eq ""} continue
+    if {[lsearch -exact $insts $inst] < 0} { lappend insts $inst }
+  }
+  return $insts
+}
+
+proc eco_swap {inst master} {
+  set old [[$inst getMaster] getName]
+  $inst swapMaster $master
+  return $old
+}
+
+set setup_before [eco_slack max]
+set hold_before [eco_slack min]
+eco_log [format "before: setup %.1f ps, hold %.1f ps (margins %s and %s ps)" \
+  $setup_before $hold_before $setup_margin $hold_margin]
+
+set swaps 0
+set undone 0
+
+# Failing paths as endpoint names with their data-path cells, gathered
+# before any swap (a swap invalidates the paths that the timer returned).
+proc eco_failing {kind margin} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    set endpoint [get_full_name [lindex [[$path_end path] pins] 0]]
+    lappend found $endpoint [eco_path_insts $path_end]
+  }
+  return $found
+}
+proc eco_endpoint_slack {name kind} {
+  return [get_property [get_pins $name] slack_$kind]
+}
+
+# Setup: faster flavours along the failing paths, while hold keeps its
+# margin (or its slack before the stage, where that is lower).
+set hold_floor [expr {min($hold_margin, $hold_before)}]
+set faster {R L L SL}
+for {set round 0} {$round < 4 && [eco_slack max] < $setup_margin} {incr round} {
+  foreach {endpoint insts} [eco_failing max $setup_margin] {
+    foreach inst $insts {
+      if {[eco_endpoint_slack $endpoint max] >= $setup_margin} break
+      set master [$inst getMaster]
+      set flavour [eco_flavour [$master getName]]
+      if {![dict exists $faster $flavour]} continue
+      set sibling [eco_sibling $master [dict get $faster $flavour]]
+      if {$sibling eq "NULL"} continue
+      set old [eco_swap $inst $sibling]
+      if {[eco_slack min] < $hold_floor} {
+        eco_swap $inst [$::db findMaster $old]
+        incr undone
+      } else {
+        eco_log "setup: [$inst getName] $old -> [$sibling getName]"
+        incr swaps
+      }
+    }
+  }
+}
+
+# Hold: slower flavours along the failing paths, nearest the endpoint
+# first, while setup keeps its margin (or its slack at this point).
+set setup_floor [expr {min($setup_margin, [eco_slack max])}]
+set slower {SL L L R}
+for {set round 0} {$round < 4 && [eco_slack min] < $hold_margin} {incr round} {
+  foreach {endpoint insts} [eco_failing min $hold_margin] {
+    foreach inst $insts {
+      if {[eco_endpoint_slack $endpoint min] >= $hold_margin} break
+      set master [$inst getMaster]
+      set flavour [eco_flavour [$master getName]]
+      if {![dict exists $slower $flavour]} continue
+      set sibling [eco_sibling $master [dict get $slower $flavour]]
+      if {$sibling eq "NULL"} continue
+      set old [eco_swap $inst $sibling]
+      if {[eco_slack max] < $setup_floor} {
+        eco_swap $inst [$::db findMaster $old]
+        incr undone
+      } else {
+        eco_log "hold: [$inst getName] $old -> [$sibling getName]"
+        incr swaps
+      }
+    }
+  }
+}
+
+eco_log [format "after: setup %.1f ps, hold %.1f ps; %d swaps kept, %d undone" \
+  [eco_slack max] [eco_slack min] $swaps $undone]
+report_check_types -max_slew -max_capacitance -violators -format end
+close $report
+
+orfs_write_db $::env(ECO_OUT_DB)
+orfs_write_sdc $::env(ECO_OUT_SDC)
