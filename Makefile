@@ -182,10 +182,14 @@ top-image:
 place: lane-place top-place
 
 # Floorplan and scan targets on the placed databases
+# The floorplan check on the placed databases, or on the routed ones with
+# FLOORPLAN_STAGE=6_final (sign-off). The lane's contents are counted from
+# its placed database either way.
+FLOORPLAN_STAGE ?= 3_place
 check-floorplan:
-	CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_CONFIG=flow/txs_lane/config.mk \
+	CHECK_DB=$(LANE_RESULTS)/$(FLOORPLAN_STAGE).odb CHECK_CONFIG=flow/txs_lane/config.mk \
 		$(openroad_batch) scripts/check_floorplan.tcl
-	CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/linnet_txs/config.mk \
+	CHECK_DB=$(TOP_RESULTS)/$(FLOORPLAN_STAGE).odb CHECK_CONFIG=flow/linnet_txs/config.mk \
 		CHECK_LANE_DB=$(LANE_RESULTS)/3_place.odb \
 		$(openroad_batch) scripts/check_floorplan.tcl
 

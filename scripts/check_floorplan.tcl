@@ -68,6 +68,47 @@ proc layer_number {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
 
+# A signal wire's segments as {routing level, x0, y0, x1, y1}, read with
+# the database's wire decoder (opcodes 0 to 3 start a path on a layer, 4
+# and 5 are points, 6 and 7 vias, 12 ends). A via adds a point on its
+# upper layer.
+proc wire_segments {wire} {
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} break
+    if {$op in {0 1 2 3}} {
+      set level [[$decoder getLayer] getRoutingLevel]
+      set last {}
+    } elseif {$op in {4 5}} {
+      set point [$decoder getPoint]
+      if {[llength $last] == 2} {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        lappend segments [list $level [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                            [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+      }
+      set last [lrange $point 0 1]
+    } elseif {$op in {6 7}} {
+      set via [expr {$op == 6 ? [[$decoder getVia] getTechVia] : [$decoder getTechVia]}]
+      if {$via ne "NULL" && $via ne ""} {
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set top [[$via getTopLayer] getRoutingLevel]
+        set level [expr {$level == $bottom ? $top : $bottom}]
+        if {[llength $last] == 2} {
+          lassign $last x y
+          lappend segments [list $top $x $y $x $y]
+        }
+      }
+    }
+  }
+  return $segments
+}
+
 # Routing layers
 set max_layer [dict get $settings MAX_ROUTING_LAYER]
 check {[layer_number $max_layer] <= [layer_number $top_signal_layer]} \
@@ -77,9 +118,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > [layer_number $top_signal_layer]} { incr signal_above }
+  foreach segment [wire_segments $wire] {
+    if {[lindex $segment 0] > [layer_number $top_signal_layer]} { incr signal_above }
   }
 }
 check {$signal_above == 0} "no signal wire above $top_signal_layer ($signal_above found)"
@@ -217,17 +257,34 @@ foreach net_name {VDD VSS} {
   check {$pin_layers eq $expected} "$net_name supply pins on $expected only (found $pin_layers)"
 }
 
+# Filler and decap cells of a routed database count as empty rows.
+proc is_fill {master} {
+  return [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]
+}
+
 # Utilization: cells and macros over the core, hardened lanes by their outline
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[is_fill $master]} continue
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
 lassign $utilization_range low high
-check {$utilization >= $low && $utilization <= $high} \
-  "utilization [format %.1f [expr {100 * $utilization}]]% within [format %.0f [expr {100 * $low}]]% to [format %.0f [expr {100 * $high}]]%"
+# The band holds the placed database. A routed one (with fillers) also
+# carries the tree, hold and repair buffers, so its figure is printed and
+# the band is not applied; the placed database is checked on its own.
+set routed 0
+foreach inst [$block getInsts] {
+  if {[is_fill [$inst getMaster]]} { set routed 1; break }
+}
+if {$routed} {
+  puts "skip  utilization band [format %.0f [expr {100 * $low}]]% to [format %.0f [expr {100 * $high}]]% holds the placed database; routed, [format %.1f [expr {100 * $utilization}]]%"
+} else {
+  check {$utilization >= $low && $utilization <= $high} \
+    "utilization [format %.1f [expr {100 * $utilization}]]% within [format %.0f [expr {100 * $low}]]% to [format %.0f [expr {100 * $high}]]%"
+}
 
 # Whole-block utilization against the 54% start, lanes by their contents.
 # A miss that stands in signoff/pending under its key is reported as open.
@@ -267,12 +324,13 @@ if {$level eq "linnet_txs"} {
   set lane_used 0.0
   foreach inst [[[$lane_db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} { continue }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST} || [is_fill $master]} { continue }
     set lane_used [expr {$lane_used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set block_used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[is_fill $master]} continue
     if {[$master getName] eq "txs_lane"} {
       set block_used [expr {$block_used + $lane_used}]
     } else {
@@ -286,7 +344,7 @@ if {$level eq "linnet_txs"} {
   set lane_slvt 0
   foreach inst [[[$lane_db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} { continue }
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST} || [is_fill $master]} { continue }
     incr lane_cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr lane_slvt }
   }
@@ -294,12 +352,13 @@ if {$level eq "linnet_txs"} {
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[is_fill $master]} continue
     if {[$master getName] eq "txs_lane"} {
       incr cells $lane_cells
       incr slvt $lane_slvt
       continue
     }
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} { continue }
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST} || [is_fill $master]} { continue }
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
   }
@@ -372,8 +431,9 @@ foreach inst [$block getInsts] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+    foreach segment [wire_segments $wire] {
+      lassign $segment level sx0 sy0 sx1 sy1
+      if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
         lappend crossing "[$net getName] over [$inst getName]"
         break
       }

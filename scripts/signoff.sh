@@ -36,6 +36,7 @@ step lane_scan bash scripts/check_scan_shift.sh txs_lane "$lane_results/6_final.
 step top_scan bash scripts/check_scan_shift.sh linnet_txs "$top_results/6_final.odb" "$lane_results/6_final.odb"
 step flat_timing bash scripts/check_flat_timing.sh
 step floorplan make check-floorplan
+step floorplan_routed make check-floorplan FLOORPLAN_STAGE=6_final
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
