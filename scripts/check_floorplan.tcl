@@ -419,23 +419,28 @@ if {$level eq "linnet_txs"} {
 # No top wire over a lane: a top net's wire may touch a lane only at its pin
 # edge, within 1 um of the outline
 set crossing {}
+set lane_boxes {}
+set inset [ord::microns_to_dbu 1.0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "txs_lane"} continue
   set box [$inst getBBox]
-  set inset [ord::microns_to_dbu 1.0]
-  set x0 [expr {[$box xMin] + $inset}]
-  set y0 [expr {[$box yMin] + $inset}]
-  set x1 [expr {[$box xMax] - $inset}]
-  set y1 [expr {[$box yMax] - $inset}]
+  lappend lane_boxes [list [$inst getName] [expr {[$box xMin] + $inset}] \
+    [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+}
+if {[llength $lane_boxes] > 0} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach segment [wire_segments $wire] {
-      lassign $segment level sx0 sy0 sx1 sy1
-      if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
-        lappend crossing "[$net getName] over [$inst getName]"
-        break
+    set segments [wire_segments $wire]
+    foreach lane_box $lane_boxes {
+      lassign $lane_box lane_name x0 y0 x1 y1
+      foreach segment $segments {
+        lassign $segment level sx0 sy0 sx1 sy1
+        if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+          lappend crossing "[$net getName] over $lane_name"
+          break
+        }
       }
     }
   }
