@@ -436,7 +436,7 @@ if {[llength $lane_boxes] > 0} {
     foreach lane_box $lane_boxes {
       lassign $lane_box lane_name x0 y0 x1 y1
       foreach segment $segments {
-        lassign $segment level sx0 sy0 sx1 sy1
+        lassign $segment segment_level sx0 sy0 sx1 sy1
         if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
           lappend crossing "[$net getName] over $lane_name"
           break
