@@ -2,11 +2,13 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build/flow
-# Every stage runs on eight threads, detailed routing of the top on twelve,
-# and results repeat only at the same counts.
+# Every stage runs on eight threads, detailed routing of the top on seven,
+# and results repeat only at the same counts. The top's detailed router
+# kept about seven threads busy in its first pass and fewer after it, on
+# twelve as on seven (runs 18 and 19).
 NUM_CORES ?= 8
 TOP_ROUTE_CORES ?= 8
-TOP_DRT_CORES ?= 12
+TOP_DRT_CORES ?= 7
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's
 # command line. DFFHQx4 is the only flop with Q, and it has no scan twin.

@@ -98,5 +98,9 @@ export PRE_FINAL_REPORT_TCL = $(TXS_LEVEL_DIR)/final_pre.tcl
 # obstructions, the global router no longer takes M6 capacity off over the
 # lanes (flow/common/views.tcl). Congestion is still allowed, so that a
 # few cells over capacity are left to the detailed router.
+# More adjustment on M2 and M3 than the platform's 0.25 (run 20): the
+# detailed router's first pass met 10,977 markers in place of 14,155 and
+# its fifth 101 in place of 383.
+export TXS_GRT_ADJUST = M2 0.5 M3 0.4
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
