@@ -63,6 +63,107 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Lanes' edge strips closed on M2 to M4
+# The lane's abstract obstructs M4 only to 0.26 um from its north and south
+# edges, and run 20's top routed M4 along those strips inside lane 0 and
+# dropped from M5 onto them, through the lane's M5 obstruction and onto its
+# supply pins (M5 shorts at x 44.7 and 50.1, y 36.5 to 36.7, that the last
+# passes did not clear). Routing obstructions on M2 to M4 over each lane,
+# all but the 1 um strip along its pin edge, keep the top's wires out.
+set strip [ord::microns_to_dbu 1.0]
+set closed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "txs_lane"} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  # R0 and MX lanes face east, MY and R180 lanes west.
+  if {[$inst getOrient] in {R0 MX}} {
+    set x1 [expr {$x1 - $strip}]
+  } else {
+    set x0 [expr {$x0 + $strip}]
+  }
+  foreach layer_name {M2 M3 M4} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create [ord::get_db_block] $layer $x0 [$box yMin] $x1 [$box yMax]
+  }
+  incr closed
+}
+puts "lane edge strips closed on M2 to M4: $closed lanes"
+
+# North and south pins clear of the M5 supply stripes
+# Pin placement does not see the power grid, and six of the M5 pins on the
+# north and south edges lay under or beside an M5 stripe's end (run 20:
+# dec_data[96] at x 175.680 under the VSS stripe at 175.656 to 175.776,
+# 0.056 um below its end). Pin and stripe are both fixed, so the detailed
+# router could not clear their spacing and short markers. Each such pin
+# moves along its edge, a track at a time, to the nearest M5 track that
+# keeps 0.15 um from every stripe and holds no other pin.
+proc txs_pins_clear_of_stripes {} {
+  set block [ord::get_db_block]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set pitch [$m5 getPitchX]
+  set clear [ord::microns_to_dbu 0.15]
+  set stripes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $m5} continue
+        lappend stripes [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $m5} continue
+        lappend pins [list $bterm $bpin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set taken [dict create]
+  foreach pin $pins {
+    lassign $pin bterm bpin x0 y0 x1 y1
+    dict set taken "$y0 $x0" 1
+  }
+  proc hits {x0 x1 stripes clear} {
+    foreach stripe $stripes {
+      lassign $stripe s0 s1
+      if {$x0 < $s1 + $clear && $x1 > $s0 - $clear} { return 1 }
+    }
+    return 0
+  }
+  set moved 0
+  foreach pin $pins {
+    lassign $pin bterm bpin x0 y0 x1 y1
+    if {![hits $x0 $x1 $stripes $clear]} continue
+    set width [expr {$x1 - $x0}]
+    set found ""
+    for {set step 1} {$step < 40 && $found eq ""} {incr step} {
+      foreach sign {-1 1} {
+        set nx0 [expr {$x0 + $sign * $step * $pitch}]
+        if {[dict exists $taken "$y0 $nx0"]} continue
+        if {[hits $nx0 [expr {$nx0 + $width}] $stripes $clear]} continue
+        set found $nx0
+        break
+      }
+    }
+    if {$found eq ""} { error "no free M5 track near [$bterm getName]" }
+    dict unset taken "$y0 $x0"
+    dict set taken "$y0 $found" 1
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m5 $found $y0 [expr {$found + $width}] $y1
+    $bpin setPlacementStatus $status
+    puts "pin [$bterm getName] moved from x [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $found] um"
+    incr moved
+  }
+  puts "pins moved clear of the M5 stripes: $moved"
+}
+txs_pins_clear_of_stripes
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
