@@ -24,14 +24,15 @@ The design is **not signed off**. The lane on the three-lane outline signs
 off on its own: its whole sign-off run on the routed lane gives SIGNOFF PASS
 (run 13, `runs/lane_three_lanes.rst`, recorded in `runs/signoff.csv`). The
 top has been rebuilt for three lanes on the new 302.4 x 75.6 um outline and
-taken through global route with no overflow and setup and hold met on the
-global routes (run 18, `runs/top_three_lanes.rst`). Its detailed routing
-had not finished when the session's runs stopped (383 markers after its
-fifth pass, each pass 19 to 38 minutes on twelve threads), so the top has
-no GDS, no whole sign-off run and no routed figures yet. The misses of run
-12 were measured on the four-lane build that this one replaces, and they
-have left `signoff/pending`. The top's rows of `runs/signoff.csv` are still
-run 12's.
+taken through global route with no overflow (runs 16 to 18,
+`runs/top_three_lanes.rst`). Its detailed routing converges once the
+global router keeps more of M2 and M3 free (run 20: 101 markers after five
+passes against run 18's 383); run 20's last markers came from pins under
+supply stripes and top wires in the lanes' edge strips, both fixed at
+global route in run 21 (`runs/top_detailed_route.rst`). Run 21's detailed
+routing was in progress when this was written, so the top still has no
+GDS, no whole sign-off run and no routed figures. The top's rows of
+`runs/signoff.csv` are still run 12's, of the four-lane build.
 
 **RTL freeze: commit `f14807c`.** Both levels of runs 13 to 18 are built
 from it: three lanes, banks of two `fakeram_256x64`, the register file's
