@@ -137,16 +137,18 @@ placement, `make lane-cts lane-grt lane-route lane-final lane-views` and
 GDS and its views, each from the database that the stage before saved,
 `make top-broadcast` writes the broadcast registers' placed slack, and
 `make check-floorplan` runs the floorplan check. `make top-eco`, run
-between `top-route` and `top-final`, routes the nets on the detailed
-router's last markers again (`flow/linnet_txs/eco_route.tcl`); it is not
-part of `make signoff`. `$PYTHON_EXE scripts/gds_image.py GDS PNG WIDTH`
+between `top-route` and `top-final` and part of `make signoff`, mends
+setup and hold misses on the routed top by swapping cells between their
+R, L and SL flavours, which share layout and pins, so that no wire changes
+(`flow/common/eco_timing.tcl`). `$PYTHON_EXE scripts/gds_image.py GDS PNG WIDTH`
 draws a GDS for the run records. `make handoff` collects GDS, LEF, Liberty
 and SPEF at each corner, the netlist (which is the scan netlist) and the
 SDC of each mode of both levels in `build/handoff/`. `make signoff`
 rebuilds both levels from the sources to GDS and runs `scripts/signoff.sh`,
 which runs the sign-off command on each level and the project's own checks
 (latency, four-state on the RTL and on the netlists, scan shift on the
-routed databases, flat timing, floorplan). Its duration on this build is not yet known.
+routed databases, flat timing, floorplan on the placed and the routed
+databases). Its duration on this build is not yet known.
 
 ## Layout
 
