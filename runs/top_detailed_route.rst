@@ -118,7 +118,20 @@ more passes. Global route had no overflow (28.1% of the resources); after
 repair the flow read setup +1.3 ps and hold +10.0 ps, with 744 hold
 buffers.
 
-Its detailed router's first pass met 11,225 markers (19 minutes).
+Its detailed routing, against run 20's:
+
+.. code-block:: text
+
+   pass              0       1      2      3      4      5
+   run 20            10977   2332   1988   257    101    22
+   run 21            11225   2158   1988   320    53     39
+   run 21 minutes    19      30     22     21     17     29
+
+After run 21's fifth pass (the router's report after pass 5) no marker was
+on M5 at a pin or inside a lane: 37 of the 39 lay in one spot of about
+2 x 1.5 um at x 50.7 to 52.5 um, y 63.9 to 65.3 um, in the open rows north
+of lane 0 (M2 to M6 spacing, end-of-line and cut-spacing markers), and two
+at x 164.3 um, y 3.5 um in the spine.
 
 Timing ECO stage
 ----------------
