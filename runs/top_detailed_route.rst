@@ -131,7 +131,13 @@ After run 21's fifth pass (the router's report after pass 5) no marker was
 on M5 at a pin or inside a lane: 37 of the 39 lay in one spot of about
 2 x 1.5 um at x 50.7 to 52.5 um, y 63.9 to 65.3 um, in the open rows north
 of lane 0 (M2 to M6 spacing, end-of-line and cut-spacing markers), and two
-at x 164.3 um, y 3.5 um in the spine.
+at x 164.3 um, y 3.5 um in the spine. The spot holds 24 cells, 18 of
+them ``BUFx12f`` clock buffers that the tree builder put side by side, each
+the first buffer of one cost-table entry's gated branch
+(``clkbuf_1_1__f_u_decision.u_costs.gen_skip_size[..].gen_ctx[..].gen_value[..].clock``),
+with the tree's wider-spaced clock wires leaving all of them. Spreading
+those buffers (placement padding on clock buffers, or a smaller buffer for
+branches of one entry) is the fix; it changes the tree and was not run.
 
 Timing ECO stage
 ----------------
