@@ -170,5 +170,8 @@ eco_log [format "after: setup %.1f ps, hold %.1f ps; %d swaps kept, %d undone" \
 report_check_types -max_slew -max_capacitance -violators -format end
 close $report
 
+# Supply rails that the grid left without a via stack
+source $::env(TXS_FLOW)/common/supply_vias.tcl
+
 orfs_write_db $::env(ECO_OUT_DB)
 orfs_write_sdc $::env(ECO_OUT_SDC)
