@@ -138,10 +138,15 @@ top-eco: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_IN_DB=$(TOP_RESULTS)/5_3_fillcell.odb \
-		ECO_OUT_DB=$(TOP_RESULTS)/5_route.odb \
-		ECO_OUT_SDC=$(TOP_RESULTS)/5_route.sdc \
+		ECO_SWAPS=$(TOP_RESULTS)/5_4_eco_swaps.txt \
 		ECO_OUT_REPORT=$(TOP_REPORTS)/5_4_eco.rpt \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
+		ECO_IN_DB=$(TOP_RESULTS)/5_3_fillcell.odb \
+		ECO_SWAPS=$(TOP_RESULTS)/5_4_eco_swaps.txt \
+		ECO_OUT_DB=$(TOP_RESULTS)/5_route.odb \
+		ECO_OUT_SDC=$(TOP_RESULTS)/5_route.sdc
 
 top-final: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) do-finish do-gds

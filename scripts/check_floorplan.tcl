@@ -207,7 +207,19 @@ foreach blockage [$block getBlockages] {
 if {$level eq "linnet_txs"} {
   check {$soft == 2} "two soft blockages over the lane channels ($soft found)"
 }
-check {$fullest <= 0.05} "soft blockages at most 5% logic (fullest [format %.1f [expr {100 * $fullest}]]%)"
+# Soft blockages guide placement only: on a routed database (with fillers)
+# the tree, hold and repair buffers that legalization put under them are
+# printed, and the limit is applied to the placed database.
+set routed_db 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match {FILLER*} $name] || [string match {DECAP*} $name]} { set routed_db 1; break }
+}
+if {$routed_db} {
+  puts "skip  soft blockages at most 5% logic holds the placed database; routed, fullest [format %.1f [expr {100 * $fullest}]]%"
+} else {
+  check {$fullest <= 0.05} "soft blockages at most 5% logic (fullest [format %.1f [expr {100 * $fullest}]]%)"
+}
 
 # Pins: side and layer
 proc pin_side {box die} {
@@ -506,8 +518,9 @@ proc next_in_chain {net {depth 0}} {
     }
   }
   # Buffers that repair put on a link, which may also drive functional
-  # loads, so every buffer branch is searched
-  if {$depth > 8} { return {} }
+  # loads, so every buffer branch is searched. Hold repair on the routed
+  # top strings more than eight buffers on some links (run 21).
+  if {$depth > 64} { return {} }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {

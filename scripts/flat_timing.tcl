@@ -41,7 +41,7 @@ run_stage netlists {
   link_design -no_black_boxes linnet_txs
 }
 set lanes [get_cells -filter "ref_name == txs_lane" *]
-if {[llength $lanes] != 4} { error "found [llength $lanes] lane instances, not 4" }
+if {[llength $lanes] != 3} { error "found [llength $lanes] lane instances, not 3" }
 foreach lane $lanes {
   if {[$lane is_leaf]} { error "[get_full_name $lane] is a leaf cell, not the lane netlist" }
 }

@@ -16,8 +16,9 @@
 # global routes read back. That route ECO is not used.
 #
 #   in:  ECO_IN_DB (the routed, filled database)
-#   out: ECO_OUT_DB, ECO_OUT_SDC, ECO_OUT_REPORT (each swap, and the slack
-#        before and after)
+#   out: ECO_SWAPS (instance and new master, one a line, applied to the
+#        routed database by eco_apply.tcl), ECO_OUT_REPORT (each swap, and
+#        the slack before and after)
 #   margins (ps): ECO_SETUP_MARGIN, ECO_HOLD_MARGIN
 #
 # Run through the flow's Makefile ('run' with RUN_SCRIPT), which sets the
@@ -90,6 +91,11 @@ proc eco_swap {inst master} {
   set old [[$inst getMaster] getName]
   $inst swapMaster $master
   return $old
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 set setup_before [eco_slack max]
@@ -170,8 +176,16 @@ eco_log [format "after: setup %.1f ps, hold %.1f ps; %d swaps kept, %d undone" \
 report_check_types -max_slew -max_capacitance -violators -format end
 close $report
 
-# Supply rails that the grid left without a via stack
-source $::env(TXS_FLOW)/common/supply_vias.tcl
-
-orfs_write_db $::env(ECO_OUT_DB)
-orfs_write_sdc $::env(ECO_OUT_SDC)
+# The swaps, for eco_apply.tcl. This session's database is not written:
+# extract_parasitics drops the detailed router's patch wires, and run 21's
+# database written after it read 7,028 M2 minimum-area and 3,561 corner
+# spacing markers at sign-off.
+set file [open $::env(ECO_SWAPS) w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne $master} {
+    puts $file [list $name $master]
+  }
+}
+close $file
