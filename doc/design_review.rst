@@ -160,9 +160,9 @@ After the first full pass the plan was revised: three lanes, banks of two
 a register after the bridge's read decode, and gated clock branches
 balanced against the free registers. The revision was reviewed once more.
 Its findings are numbered on from the first round's. The last column gives
-what has been run on the revised design so far (runs 13 to 18) and what is
-still to come. The detailed routing and sign-off of the top in run 18 are
-not recorded yet.
+what has been run on the revised design (runs 13 to 21). Run 21 is the
+top routed to GDS with its whole sign-off run (run record Top: detailed
+routing to convergence).
 
 .. list-table::
    :header-rows: 1
@@ -191,9 +191,10 @@ not recorded yet.
      - Run 18: global route with no overflow, with M6 and M7 closed to
        the top's signals over each lane. ``scripts/check_floorplan.tcl``
        passes on the placed top of run 16, no top wire over a lane
-       included. A placed database has no routed wires, so that row means
-       little until the check runs on the routed top. Detailed route: to be recorded with
-       run 18.
+       included. On run 21's routed top the same check passes on the
+       routed wires (it fails on run 12's four-lane top, with 851 top nets
+       over lanes), and detailed routing ends with no marker after M2 to
+       M4 are closed over each lane but its pin strip.
    * - 11
      - Decision unit's cost tables placed in the south-east quadrant. The
        end-of-block and base-EOB lookup reads the lanes' results in the
@@ -214,7 +215,8 @@ not recorded yet.
        record Top on the three-lane floorplan (Cost tables): +19.4 ps with
        the tables free in run 16 and -5.3 ps with the region in run 15,
        both with the lanes clocked by the routed lane's views of run 13.
-       The routed figure waits for run 18's sign-off.
+       Routed, run 21's sign-off reads +6.2 ps of setup at SS over the
+       whole top; the lookup is not its worst path.
    * - 12
      - The revised power plan (followpins, sparse M5 and M6 straps, via
        stacks to M8) is run 11's grid. That grid drew 1.6 um M7 landings
@@ -229,8 +231,9 @@ not recorded yet.
        over the lanes too, and M6 pairs every 12.78 um, a pitch that
        crosses both lane rows' centre lines (18.63 and 56.97 um).
        ``scripts/check_floorplan.tcl`` passes on the placed top of run 16,
-       supply layers included. The top's ``ir`` and ``drc`` checks: to be
-       recorded with run 18's sign-off.
+       supply layers included. Run 21's sign-off: ``drc`` passes, and
+       ``ir`` reads 2.12% on VDD and 2.07% on VSS against the top's 2%,
+       worst at a bank half, not at a lane (open, in the pending list).
    * - 13
      - A lane of about 84 x 36.7 um with its 342 pins on one short edge.
        M5 runs vertically, so the pins go on M4 and fill about 47% of that

@@ -130,21 +130,21 @@ Open
 ----
 
 The block is not signed off, although the lane is (run 13, SIGNOFF PASS).
-The top of run 18 has a global route with no overflow, and setup and hold
-met on it after repair (+10.2 ps and +9.1 ps, the flow's figures at the
-slow corner, with 905 hold buffers in all). Its detailed routing and
-sign-off are not recorded yet, and these items wait for them:
+The top of run 21 is routed with no detailed-route marker and its whole
+sign-off passes 26 checks (routing, DRC, LVS, crossings, equivalence, power
+among them) and fails three, which stand in the project's pending list:
 
-* The detailed route with no marker inside a lane, and
-  ``scripts/check_floorplan.tcl`` on the routed top for no top wire over a
-  lane. Run 12 ended with four M5 shorts inside lanes 1 and 2 from nets
-  that crossed them. Run 18 closes M6 and M7 over the lanes to the top's
-  signals.
-* Routed timing at SS of the decision input paths. Their cost tables are
-  in the open rows north of lane 0, and the lookup kept +19.4 ps at
-  placement (run 16).
-* The top's ``ir`` and ``drc`` checks on the three-lane grid.
-* Hold after detailed routing, against run 9's 6,478 buffers and the aim
-  of well under 2,000.
-* Timing of the register read path with its registered decode, at SS on the
-  routed top.
+* Hold at FF: -0.4 ps at one endpoint, ``scan_in[1]`` to a cost-table
+  entry's scan input, in both modes. Setup at SS is +6.2 ps.
+* Slew: 3 pins up to 330.7 ps at SS and 9 up to 324.3 ps at FF, against
+  320 ps.
+* Static IR drop: 2.12% on VDD and 2.07% on VSS against the top's 2%,
+  worst at bank half ``u_bank_0.u_high``.
+
+Also open: the netlist four-state check (``scan_out[6:0]`` unknown after
+reset on the routed netlist, since the chains end on flops without a
+reset; two lane accumulators read unknown through ``Q & ~Q`` in
+simulation), and the scan shift simulation has no delays. Power on the
+sign-off's workload is 71.4 mW for the top with its lanes (run 21) and
+15.0 mW for one lane (run 13), estimates since the SRAM views are typical
+only.

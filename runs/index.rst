@@ -29,6 +29,9 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 16     linnet_txs  global route         +2.8      0          -33.8    0         n/a    3,326 um2    ``top_three_lanes.rst``
 17     linnet_txs  clock tree           +4.3      0          -63.5    not run   n/a    3,326 um2    ``top_three_lanes.rst``
 18     linnet_txs  detailed route [a]   +10.2     0          +9.1     0         383    3,326 um2    ``top_three_lanes.rst``
+19     linnet_txs  detailed route [b]   +10.2     0          +9.1     0         751    3,326 um2    ``top_detailed_route.rst``
+20     linnet_txs  detailed route [b]   +0.5      0          +8.0     0         17     3,326 um2    ``top_detailed_route.rst``
+21     linnet_txs  GDS, sign-off        +6.2      0          -0.4     0         0      4,157 um2    ``top_detailed_route.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -62,3 +65,12 @@ WNS and hold are the flow's on the global routes.
 Their placed WNS, hold and cell area are the flow's at placement or after
 the tree; the WNS and hold of runs 16 and 18 are the flow's after repair
 on the global routes.
+
+Runs 19 to 21 take run 18's clock tree on, on the flows of commits
+``10487b3`` (run 19, run 18's global routes), ``d17b06b`` (run 20, M2 and
+M3 layer adjustment) and ``9762d25`` (run 21: global route and detailed routing of ``03e48aa``,
+then the ECO stage, final and sign-off of ``9762d25``); run 21's figures
+are the sign-off's (hold at FF, cell area the sign-off's). [b] Runs 19 and 20 were stopped in detailed routing (after their
+fourth and eighth passes); their DRC column counts the markers of their
+last pass, and their WNS and hold are the flow's after repair on the
+global routes.

@@ -138,6 +138,99 @@ the first buffer of one cost-table entry's gated branch
 with the tree's wider-spaced clock wires leaving all of them. Spreading
 those buffers (placement padding on clock buffers, or a smaller buffer for
 branches of one entry) is the fix; it changes the tree and was not run.
+The sixth to tenth passes left 19, 2, 2 and 0 markers: the route converged
+after ten passes in 2 h 42 min, with no marker left.
+
+.. code-block:: text
+
+   pass              6      7      8      9
+   run 21            19     2      2      0
+
+After routing
+-------------
+
+The timing ECO (first form, below) read setup +6.2 ps and hold -1.7 ps on
+the extracted wires and swapped three cells to slower flavours, for hold
++3.4 ps:
+
+.. code-block:: text
+
+   before: setup 6.2 ps, hold -1.7 ps (margins 2 and 2 ps)
+   hold: _30400_ OR2x2_ASAP7_75t_SL -> OR2x2_ASAP7_75t_L
+   hold: u_ingress.port_bank_q$_DFFE_PP_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   hold: u_ingress.port_data_q\[9\]$_DFFE_PP_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   after: setup 6.2 ps, hold 3.4 ps; 3 swaps kept, 0 undone
+
+The final report then stopped on the supply grid:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance hold6408/VSS at location (161.325um, 75.330um).
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+51 cells of the top row between the north bank pairs (x 150.6 to 162.4 um)
+sat on a VSS rail with no via stack: the M5 VSS stripe at x 154.056 runs
+over it, but the grid generator's stacks on that stripe stop at the rail
+below (y 74.79 um), already in the floorplan's database. The ECO stage now
+adds a stack where a stripe of a rail's net crosses a rail that has none
+(``flow/common/supply_vias.tcl``); it added one, at x 154.116, y 75.33 um.
+
+The first sign-off of that database failed routing with 7,028 M2
+minimum-area and 3,561 corner-spacing markers and LVS with two shapes
+missing from the GDS. The tool's note named the cause: extraction drops the
+detailed router's patch wires, and the ECO stage had written the database
+after extracting. The stage is now two steps: ``eco_timing.tcl`` chooses the
+swaps on the extracted wires and writes them to a file, and
+``eco_apply.tcl`` applies them, and the supply stacks, to the routed
+database as read. Routing and LVS then passed.
+
+Sign-off of run 21
+------------------
+
+Whole ``signoff run signoff/linnet_txs.toml`` on run 21 after the ECO (flow
+of commit ``9762d25``), with run 13's lane:
+
+.. code-block:: text
+
+   PASS  routing, lvs, drc, grid, equiv, crossings, corners, power, gatesim,
+         mutants, levels, goals and 14 more (26 passed)
+   FAIL  electrical   slew/func/SS: 3 pins over; worst _20705_/Y 0.3307 ns (at most 0.32)
+                      slew/func/FF: 9 pins over; worst _25681_/A3 0.3243 ns (at most 0.32)
+   FAIL  slack        hold/func/FF: -0.000425 ns (at least 0), scan_in[1] to
+                      u_decision.u_costs.gen_skip_size[0].gen_ctx[2].gen_value[0].value_q[7]$_DFF_P_/SI
+   FAIL  ir           drop/VDD: 2.1189 % (at most 2), 14.8 mV at u_bank_0.u_high (141.146, 54.384)
+                      drop/VSS: 2.0714 % (at most 2), 14.5 mV at u_bank_0.u_high (141.146, 54)
+   figures: setup_slack_ns=0.00621 hold_slack_ns=-0.000425 power_mw=71.412
+            cell_area_um2=4156.7 wire_length_um=2.4525e+05 timed_endpoints=22972
+   SIGNOFF FAIL linnet_txs (not signed off): 26 passed; failed: ir, slack, electrical
+
+The three failures stand in ``signoff/pending`` with their figures; a
+second run with those rows gives the verdict recorded in the README. The
+drc check ran its deck on 50 of the die's 248 windows (the tool's own
+sample). The project's checks on the same database:
+
+==================================  =========================================
+Check                               Run 21
+==================================  =========================================
+``scripts/check_scan_shift.sh``     PASS, 8 chains of 647 flops
+``scripts/check_flat_timing.sh``    PASS at both corners in both modes
+``make check-floorplan`` (routed)   all passed, no top wire over a lane
+``scripts/check_xprop.sh --netlist`` FAIL, 668 errors (scan_out[6:0], listed)
+==================================  =========================================
+
+Before and after, on the top:
+
+======================================  ==================  ==================
+Figure                                  run 18              run 21
+======================================  ==================  ==================
+Detailed-route markers                  383 (stopped)       0 after 10 passes
+Detailed-route time                     over 2 h 34 min     2 h 42 min
+Sign-off setup (SS)                     not reached         +6.2 ps
+Sign-off hold (FF)                      not reached         -0.4 ps, 1 endpoint
+IR drop VDD / VSS                       not reached         2.12% / 2.07%
+DRC, LVS                                not reached         pass, pass
+======================================  ==================  ==================
+
 
 Timing ECO stage
 ----------------

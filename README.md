@@ -11,7 +11,7 @@ bit. The block is a 4:1 strip of 302.4 x 75.6 um with about 51,500 cells
 and ten SRAM macros, with the coefficients entering on the north edge and
 the records leaving on the south edge.
 
-![Placed top level, run 16: lanes in blue, banks in orange, spine logic in the middle](runs/linnet_txs_place.png)
+![Routed top level, run 21 (GDS): lane 0 west, lanes 1 and 2 east, the four bank halves on the north edge](runs/linnet_txs_route.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
@@ -20,19 +20,19 @@ review table in `doc/design_review.rst` and the reference model in
 
 ## Status
 
-The design is **not signed off**. The lane on the three-lane outline signs
-off on its own: its whole sign-off run on the routed lane gives SIGNOFF PASS
-(run 13, `runs/lane_three_lanes.rst`, recorded in `runs/signoff.csv`). The
-top has been rebuilt for three lanes on the new 302.4 x 75.6 um outline and
-taken through global route with no overflow (runs 16 to 18,
-`runs/top_three_lanes.rst`). Its detailed routing converges once the
-global router keeps more of M2 and M3 free (run 20: 101 markers after five
-passes against run 18's 383); run 20's last markers came from pins under
-supply stripes and top wires in the lanes' edge strips, both fixed at
-global route in run 21 (`runs/top_detailed_route.rst`). Run 21's detailed
-routing was in progress when this was written, so the top still has no
-GDS, no whole sign-off run and no routed figures. The top's rows of
-`runs/signoff.csv` are still run 12's, of the four-lane build.
+The design is **not signed off**. The lane signs off on its own: its
+whole sign-off run on the routed lane gives SIGNOFF PASS (run 13,
+`runs/lane_three_lanes.rst`). The top is routed and whole: run 21 takes
+it through detailed routing with no marker left (ten passes, 2 h 42 min),
+a timing ECO, GDS and a whole sign-off run (`runs/top_detailed_route.rst`).
+Its sign-off passes 26 checks, routing, DRC and LVS among them, and fails
+three, each in `signoff/pending` with its figure and cause: hold at FF
+(-0.4 ps at one scan-in endpoint), slew (3 pins up to 330.7 ps at SS, 9 up
+to 324.3 ps at FF, against 320 ps) and static IR drop (2.12% on VDD and
+2.07% on VSS at a bank half, against the top's 2%). The project's own
+checks pass on run 21's routed top (scan shift, flat timing, floorplan),
+but for the netlist four-state check (listed). With the pending rows the
+sign-off's verdict is SIGNOFF OPEN, which is not a sign-off.
 
 **RTL freeze: commit `f14807c`.** Both levels of runs 13 to 18 are built
 from it: three lanes, banks of two `fakeram_256x64`, the register file's
@@ -41,25 +41,28 @@ change needs a reason from a report, a review finding or a failing test,
 and names it in its commit.
 
 The figures below come from the runs in `runs/index.rst`: the lane's from
-run 13 (flow of commit `596fc9e`), the top's from run 18 (flow of commit
-`806b8ba`), both on eight threads and the top's detailed routing on
-twelve.
+run 13 (flow of commit `596fc9e`), the top's from run 21 (RTL of `f14807c`,
+global and detailed routing on the flow of commit `03e48aa`, ECO, final and
+sign-off on the flow of commit `9762d25`), every stage on eight threads and
+the top's detailed routing on seven.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Lane, routed, sign-off timing | setup and hold >= 0 | +13.8 ps at SS, +6.8 ps at FF | lane sign-off, run 13 |
 | Lane, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/txs_lane.toml`, run 13 |
-| Top, routed, sign-off timing | setup and hold >= 0 | not yet measured (open); +10.2 ps and +9.1 ps on the global routes | run 18, flow's figures |
-| Top, flat timing across the lanes | setup and hold >= 0 | not yet run on the three-lane build (open) | `scripts/check_flat_timing.sh` |
-| Top, global route | no overflow | 0 overflow, 23.9% of the resources | run 18 |
-| Top, detailed routing | no markers | 383 markers after 5 passes, stopped unfinished (open) | run 18 |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate); top not yet measured (open) | run 13 sign-off `ir` |
-| DRC, LVS | clean | lane clean; top open | run 13 sign-off |
-| Hold buffers at the top | well under 2,000 | 905 (65 at the tree, 840 at global route) | run 18 |
+| Top, routed, sign-off timing | setup and hold >= 0 | setup +6.2 ps at SS; hold -0.4 ps at FF, one endpoint (open) | `signoff run signoff/linnet_txs.toml`, run 21 |
+| Top, flat timing across the lanes | setup and hold >= 0 | PASS at SS and FF in both modes | `scripts/check_flat_timing.sh`, run 21 |
+| Top, global route | no overflow | 0 overflow, 28.1% of the resources | run 21 |
+| Top, detailed routing | no markers | 0 after 10 passes, 2 h 42 min on seven threads | run 21 |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate); top 2.12% VDD, 2.07% VSS (open) | sign-off `ir`, runs 13 and 21 |
+| Slew | 320 ps | top: 3 pins up to 330.7 ps at SS, 9 up to 324.3 ps at FF (open) | sign-off `electrical`, run 21 |
+| Power | reported | lane 15.0 mW (run 13), top 71.4 mW (run 21), on the sign-off's simulated workload; estimates, the SRAM views being typical only | sign-off `power` |
+| DRC, LVS | clean | lane clean; top clean (deck on 50 of 248 windows, the tool's sample) | sign-off `drc`, `lvs`, runs 13 and 21 |
+| Hold buffers at the top | well under 2,000 | 809 (65 at the tree, 744 at global route) | run 21 |
 | Die area | at most 23,300 um2 | 22,861 um2 (302.4 x 75.6 um) | `flow/linnet_txs/config.mk` |
 | Starting utilization | 54% | 54.6% (lanes counted by their contents) | `scripts/check_floorplan.tcl`, run 16's placement |
 | Aspect | 4:1 | 4.0 | `flow/linnet_txs/config.mk` |
-| Signal layers | M1 to M7 | M2 to M7, lane M2 to M5; no top wire over a lane (M6 and M7 closed over them) | `scripts/check_floorplan.tcl` |
+| Signal layers | M1 to M7 | M2 to M7, lane M2 to M5; no top wire over a lane | `scripts/check_floorplan.tcl` on run 21's routed top |
 | SLVT share | at most 25% | 13.5% of 51,546 cells over all levels | `scripts/check_floorplan.tcl`, run 16 |
 | Throughput, eight 16x16 candidates | 768 cycles with three lanes | 768 cycles (516 with four lanes) | bench `+test=workload`, `bench_block_cycles`; `scripts/check_four_lanes.sh` |
 | Bank read to both sums | 13 cycles | 12 | `scripts/check_latency.sh` |
@@ -68,46 +71,50 @@ twelve.
 | Coverage | 90% of lines and branches | 100% and 100% (lane) | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, lane 28 of 30 and 18 of 20 | `signoff run --only mutants`, `runs/mutants.rst` |
 | Control outputs after reset | never unknown | none unknown on the RTL; the netlist run fails (open) | `scripts/check_xprop.sh` |
-| Scan shift, every chain | passes | 8 chains of 647 flops on the placed top, 2 on the lane | `scripts/check_scan_shift.sh` |
+| Scan shift, every chain | passes | 8 chains of 647 flops on the routed top, 2 on the lane | `scripts/check_scan_shift.sh`, run 21 |
 | Broadcast registers | clone where needed | one copy keeps 434 ps or more to every lane, no clone | `runs/broadcast_clones.rst`, run 16 |
 
 Closed: the three-lane RTL (frozen), its specification, interface, review
 round and integration notes, the bench with the 768-cycle sustained run,
 back-pressure and register-timing checks, the four-lane bench, the lane
 re-hardened and signed off, the top's floorplan for three lanes (54.6% at
-4:1, every lane's pins facing the spine), its clock tree with 905 hold
-buffers, its global route with no overflow, the broadcast record, the
-floorplan check's new rules, and `make handoff` with SPEF at each corner.
+4:1, every lane's pins facing the spine), its clock tree with 809 hold
+buffers in all, global route with no overflow, detailed routing with no
+marker, the timing ECO stage, GDS, the top's routing, DRC and LVS checks,
+flat timing, scan shift and the floorplan check on the routed top, the
+broadcast record, the top's views from run 21's routed database, and
+`make handoff` with SPEF at each corner.
 
-Open:
+Open (`signoff/pending` lists the first four with their figures):
 
-- The top's detailed routing, GDS and whole sign-off run on the three-lane
-  build (run 18). Its detailed routing is slow: passes of 19 to 38 minutes,
-  with the router keeping three to nine of its twelve threads busy, and it
-  must start again from run 18's global routes. A trial with more global
-  route adjustment on M2 and M3 gave 15% fewer first-pass markers; its
-  later passes were not reached (`runs/top_three_lanes.rst`).
-- The chains end on flops without a reset, so `scan_out` is unknown after
-  reset in the netlist four-state run; gating the scan_out buffers with
-  `scan_en` would give the check a defined 0 and is not yet built.
-- Flat timing, the routed floorplan check (no top wire over a lane), the
-  top's IR drop and DRC, scan shift on the routed top and the top's views,
-  all waiting for the routed top.
-- The four-state check on the netlists fails (listed in `signoff/pending`):
-  two lane accumulators without a reset (`u_rate.rate`,
-  `u_dist.distortion`) keep an unknown in four-state simulation, because
-  synthesis folds their clear into logic of the form `Q & ~Q`. Hardware is
-  not affected; a reset on the two accumulators would fix it in simulation
-  but changes the signed-off lane. On run 18's netlist after global route,
-  with the routed lane, `scan_out[6:0]` are unknown from the end of reset,
-  because the stitched chains end on flops without a reset. The check has
-  not yet run on a routed top.
+- Top hold at FF: -0.4 ps at one endpoint, `scan_in[1]` to a cost-table
+  entry's SI, in both modes. The timing ECO read +3.4 ps on the flow's
+  constraints, which time the scan ports differently from the sign-off's
+  modes; it has not yet been run on the sign-off's mode constraints.
+- Top slew: 3 pins up to 330.7 ps at SS and 9 up to 324.3 ps at FF against
+  320 ps. The repair at global route aims at 300 ps and the ECO does not
+  touch slew.
+- Top static IR drop: 2.12% on VDD and 2.07% on VSS against the top's 2%,
+  worst at bank half `u_bank_0.u_high`.
+- The four-state check on the netlists fails: two lane accumulators without
+  a reset (`u_rate.rate`, `u_dist.distortion`) keep an unknown in
+  four-state simulation, because synthesis folds their clear into logic of
+  the form `Q & ~Q` (hardware is not affected; a reset would change the
+  signed-off lane), and on run 21's routed netlist `scan_out[6:0]` are
+  unknown from the end of reset, because the stitched chains end on flops
+  without a reset. Gating the scan_out buffers with `scan_en` would give a
+  defined 0 and is not yet built.
+- 18 `BUFx12f` clock buffers of the cost tables' gated branches sit side by
+  side north of lane 0 and made the router's slowest spot; spreading them
+  changes the tree and was not run.
 - The scan shift simulation has no delays, so it proves order and polarity,
   not shift timing.
 - `make signoff` from a clean checkout has not been run on this build, so
-  its duration is not known; the lane takes about 25 minutes to its views
-  and the top about 30 minutes to global route, and the top's detailed
-  routing is likely to take it past the five hours aimed at.
+  its duration is not measured. From run 21's stages it would take about
+  four hours: the lane about 25 minutes to its views, the top about 25
+  minutes to global route, its detailed routing 2 h 42 min, the ECO and
+  final about 5 minutes, and the two sign-off runs and checks about
+  40 minutes.
 - The cost tables sit in the open rows north of lane 0, not in the spine's
   south band as the plan has them (`runs/top_three_lanes.rst` gives the
   measured reason).
