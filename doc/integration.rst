@@ -53,9 +53,9 @@ Macro                   Count  Use                              Power for IR
 
 The static drop is shared out as 2% at the top and 1% in the lane, 3% per
 rail in all. The lane of run 13 reads 0.78%, an estimate because the
-memories' power rests on typical-only views. The top's drop on the
-three-lane grid is not known yet and will be recorded with the sign-off of
-run 18. The four-lane top of run 12 read 1.46% on VDD and 1.62% on VSS on
+memories' power rests on typical-only views. The top of run 21
+reads 2.12% on VDD and 2.07% on VSS, over its 2% (open), worst at a bank
+half. The four-lane top of run 12 read 1.46% on VDD and 1.62% on VSS on
 the previous floorplan.
 
 With three lanes, eight 16x16 candidates take 768 cycles a block sustained,
@@ -122,9 +122,9 @@ Views
 
 The hand-off views (GDS, LEF, Liberty at the slow, typical and fast
 corners, the scan netlist, SPEF and the SDC of each mode) are built by the
-Makefile from the routed database. The lane of run 13 is routed and
-signed off, but the top's detailed routing of run 18 is not recorded yet,
-so no views of the three-lane block are delivered.
+Makefile from the routed database. The views of run 21's routed top and
+run 13's routed lane are built by ``make handoff``; the top is not signed
+off (see Open), so they are delivered as views of an unsigned block.
 
 Open
 ----

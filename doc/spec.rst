@@ -554,8 +554,9 @@ In run 11 M6 reached the mesh by via stacks alone. Those stacks drew 1.6 um
 M7 landings over M7's 0.64 um width limit (68 M7.W.2 markers) and fed each
 lane through up to 17 um of M6, for 4.12% of drop on VDD. With the M7
 straps run 12 read 1.46% on VDD and 1.62% on VSS, against the top's share
-of 2%. The three-lane grid has not been through the top's ``ir`` and
-``drc`` checks yet. They will be recorded with the sign-off of run 18.
+of 2%. On the three-lane grid, run 21's sign-off passes ``drc`` and reads
+2.12% on VDD and 2.07% on VSS, over the top's 2%, worst at bank half
+``u_bank_0.u_high`` (open).
 
 The supply analysis puts a block's current on its pins' nodes nearest its
 centre line, so an M6 pair must cross each lane row on that line. The
@@ -616,5 +617,7 @@ branches, and the chains are stitched again after the tree so that
 consecutive flops share a branch. In run 16 no leaf needed a delay, and the
 registers saw ``core_clk`` at 362.8 to 428.4 ps. Run 18 added 65 hold
 buffers at the tree and 840 at global route, 905 in all, and met hold on
-the global routes (+9.1 ps). The figures after detailed routing are not
-known yet and will be recorded with run 18.
+the global routes (+9.1 ps). Run 21, from the same tree with the M2 and M3
+adjustment at global route, added 744 at global route, 809 in all; its
+sign-off reads hold -0.4 ps at FF at one scan-in endpoint (open) and setup
++6.2 ps at SS.
