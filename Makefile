@@ -132,15 +132,20 @@ top-route: $(TOP_RESULTS)/5_1_grt.odb
 # pins, so that no wire changes. 5_route.odb, the stock step's copy of
 # 5_3_fillcell.odb, is replaced; with nothing to mend it is written out
 # unchanged.
+# Run 21's sign-off read one scan-in hold path 3.8 ps below the ECO's own
+# figure on the flow's constraints (-0.4 against +3.4 ps), so the ECO keeps
+# 6 ps of hold; slew 310 ps leaves 10 ps under the sign-off's 320.
 ECO_SETUP_MARGIN ?= 2
-ECO_HOLD_MARGIN ?= 2
+ECO_HOLD_MARGIN ?= 6
+ECO_SLEW_LIMIT ?= 310
 top-eco: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_IN_DB=$(TOP_RESULTS)/5_3_fillcell.odb \
 		ECO_SWAPS=$(TOP_RESULTS)/5_4_eco_swaps.txt \
 		ECO_OUT_REPORT=$(TOP_REPORTS)/5_4_eco.rpt \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply \
 		ECO_IN_DB=$(TOP_RESULTS)/5_3_fillcell.odb \

@@ -4,7 +4,8 @@
 # from the global-route estimate that the last repair saw. This stage
 # extracts the routed wires, reads them at both corners, and mends setup
 # and hold that miss by more than the ECO margins by swapping cells on the
-# failing paths between the R, L and SL flavours of the same cell. The
+# failing paths, and the drivers of pins over a slew limit, between the R,
+# L and SL flavours of the same cell. The
 # flavours share their layout and pins, so no wire changes and the stage
 # needs no routing: the final stage only writes the GDS again. A swap that
 # would take the other check below its margin is undone. With nothing to
@@ -19,7 +20,8 @@
 #   out: ECO_SWAPS (instance and new master, one a line, applied to the
 #        routed database by eco_apply.tcl), ECO_OUT_REPORT (each swap, and
 #        the slack before and after)
-#   margins (ps): ECO_SETUP_MARGIN, ECO_HOLD_MARGIN
+#   margins (ps): ECO_SETUP_MARGIN, ECO_HOLD_MARGIN; ECO_SLEW_LIMIT, the
+#   slew (ps) above which a pin's driver takes a faster flavour
 #
 # Run through the flow's Makefile ('run' with RUN_SCRIPT), which sets the
 # platform's variables and the level's SDC (TXS_SDC).
@@ -168,6 +170,46 @@ for {set round 0} {$round < 4 && [eco_slack min] < $hold_margin} {incr round} {
         incr swaps
       }
     }
+  }
+}
+
+# Slew: the driver of each pin over ECO_SLEW_LIMIT (ps) takes a faster,
+# stronger flavour, while hold keeps its floor. Sign-off's limit is 320 ps;
+# run 21 read up to 330.7 ps at SS on pins that the repair at global route
+# had left under its 300 ps aim.
+set slew_limit $::env(ECO_SLEW_LIMIT)
+sta::redirect_string_begin
+report_check_types -max_slew -violators -format end
+set slew_text [sta::redirect_string_end]
+set hold_floor [expr {min($hold_margin, [eco_slack min])}]
+foreach line [split $slew_text \n] {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin_name limit slew slack]} continue
+  if {$slew < $slew_limit} continue
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match *dbITerm* $iterm]} continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} continue
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  set flavour [eco_flavour [$master getName]]
+  if {![dict exists $faster $flavour]} continue
+  set sibling [eco_sibling $master [dict get $faster $flavour]]
+  if {$sibling eq "NULL"} continue
+  set old [eco_swap $inst $sibling]
+  if {[eco_slack min] < $hold_floor} {
+    eco_swap $inst [$::db findMaster $old]
+    incr undone
+  } else {
+    eco_log "slew: [$inst getName] $old -> [$sibling getName] ($pin_name at $slew ps)"
+    incr swaps
   }
 }
 
