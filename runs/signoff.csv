@@ -8,7 +8,7 @@ linnet_txs,exceptions,28
 linnet_txs,hold_slack_ns,-0.000425
 linnet_txs,max_delays_ns,4
 linnet_txs,period_ns,1
-linnet_txs,power_mw,71.4121
+linnet_txs,power_mw,71.4122
 linnet_txs,setup_slack_ns,0.00621
 linnet_txs,synth_cells,18819
 linnet_txs,timed_endpoints,22972

@@ -204,8 +204,41 @@ of commit ``9762d25``), with run 13's lane:
             cell_area_um2=4156.7 wire_length_um=2.4525e+05 timed_endpoints=22972
    SIGNOFF FAIL linnet_txs (not signed off): 26 passed; failed: ir, slack, electrical
 
-The three failures stand in ``signoff/pending`` with their figures; a
-second run with those rows gives the verdict recorded in the README. The
+The three failures went into ``signoff/pending`` with their figures.
+
+Second ECO pass
+---------------
+
+The ECO then gained a slew step (the driver of each pin over 310 ps takes a
+faster flavour while hold keeps its floor) and a hold margin of 6 ps in
+place of 2, since the sign-off had read the scan-in hold path 3.8 ps below
+the ECO's worst figure. Run again from the same routed database (flow of
+commit ``0ec6e2f``), it kept 42 swaps on 36 cells (22 for hold, 20 for
+slew), for setup +6.2 ps and hold +6.4 ps on its own extraction:
+
+.. code-block:: text
+
+   slew: _20692_ INVx2_ASAP7_75t_R -> INVx2_ASAP7_75t_L (gen_lane[0].u_lane/rd_data[52] at 347.31 ps)
+   slew: place3456 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_SL (_25681_/A3 at 324.27 ps)
+   after: setup 6.2 ps, hold 6.4 ps; 42 swaps kept, 0 undone
+
+The whole sign-off of that database, with the pending rows:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/FF: 7 pins over; worst _25681_/A3 0.3227 ns (at most 0.32)
+   OPEN  slack        hold/func/FF: -0.000425 ns (at least 0), scan_in[1] to
+                      u_decision.u_costs.gen_skip_size[0].gen_ctx[2].gen_value[0].value_q[7]$_DFF_P_/SI
+   OPEN  ir           drop/VDD: 2.1189 % (at most 2), drop/VSS: 2.0714 %
+   SIGNOFF OPEN linnet_txs (not signed off): 26 passed; open: ir, slack, electrical
+
+Slew at SS is met (330.7 ps before), and at FF 7 pins stay over, up to
+322.7 ps (9 up to 324.3 ps before). The hold path is unchanged: the ECO
+reads every hold path at +6.4 ps or more, so it never sees this one, and
+the 6.8 ps between its figure and the sign-off's is not explained yet. IR
+drop is untouched by flavour swaps. Scan shift, flat timing and the
+routed floorplan check pass again on this database, and the netlist
+four-state check fails as before (668 errors, ``scan_out[6:0]``). The
 drc check ran its deck on 50 of the die's 248 windows (the tool's own
 sample). The project's checks on the same database:
 
@@ -227,6 +260,7 @@ Detailed-route markers                  383 (stopped)       0 after 10 passes
 Detailed-route time                     over 2 h 34 min     2 h 42 min
 Sign-off setup (SS)                     not reached         +6.2 ps
 Sign-off hold (FF)                      not reached         -0.4 ps, 1 endpoint
+Sign-off slew over 320 ps               not reached         none at SS, 7 pins at FF
 IR drop VDD / VSS                       not reached         2.12% / 2.07%
 DRC, LVS                                not reached         pass, pass
 ======================================  ==================  ==================
