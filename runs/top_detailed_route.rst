@@ -213,7 +213,7 @@ The ECO then gained a slew step (the driver of each pin over 310 ps takes a
 faster flavour while hold keeps its floor) and a hold margin of 6 ps in
 place of 2, since the sign-off had read the scan-in hold path 3.8 ps below
 the ECO's worst figure. Run again from the same routed database (flow of
-commit ``0ec6e2f``), it kept 42 swaps on 36 cells (22 for hold, 20 for
+commit ``1038975``), it kept 42 swaps on 36 cells (22 for hold, 20 for
 slew), for setup +6.2 ps and hold +6.4 ps on its own extraction:
 
 .. code-block:: text

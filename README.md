@@ -24,15 +24,17 @@ The design is **not signed off**. The lane signs off on its own: its
 whole sign-off run on the routed lane gives SIGNOFF PASS (run 13,
 `runs/lane_three_lanes.rst`). The top is routed and whole: run 21 takes
 it through detailed routing with no marker left (ten passes, 2 h 42 min),
-a timing ECO, GDS and a whole sign-off run (`runs/top_detailed_route.rst`).
+a timing ECO in two passes, GDS and a whole sign-off run
+(`runs/top_detailed_route.rst`).
 Its sign-off passes 26 checks, routing, DRC and LVS among them, and fails
 three, each in `signoff/pending` with its figure and cause: hold at FF
-(-0.4 ps at one scan-in endpoint), slew (3 pins up to 330.7 ps at SS, 9 up
-to 324.3 ps at FF, against 320 ps) and static IR drop (2.12% on VDD and
+(-0.4 ps at one scan-in endpoint), slew (7 pins up to 322.7 ps at FF,
+against 320 ps; none at SS) and static IR drop (2.12% on VDD and
 2.07% on VSS at a bank half, against the top's 2%). The project's own
 checks pass on run 21's routed top (scan shift, flat timing, floorplan),
 but for the netlist four-state check (listed). With the pending rows the
-sign-off's verdict is SIGNOFF OPEN, which is not a sign-off.
+sign-off's verdict is SIGNOFF OPEN (`build/signoff/linnet_txs`, recorded in
+`runs/signoff.csv`), which is not a sign-off.
 
 **RTL freeze: commit `f14807c`.** Both levels of runs 13 to 18 are built
 from it: three lanes, banks of two `fakeram_256x64`, the register file's
@@ -43,7 +45,7 @@ and names it in its commit.
 The figures below come from the runs in `runs/index.rst`: the lane's from
 run 13 (flow of commit `596fc9e`), the top's from run 21 (RTL of `f14807c`,
 global and detailed routing on the flow of commit `03e48aa`, ECO, final and
-sign-off on the flow of commit `9762d25`), every stage on eight threads and
+sign-off on the flow of commit `1038975`), every stage on eight threads and
 the top's detailed routing on seven.
 
 | Target | Limit | Measured | Source |
@@ -55,7 +57,7 @@ the top's detailed routing on seven.
 | Top, global route | no overflow | 0 overflow, 28.1% of the resources | run 21 |
 | Top, detailed routing | no markers | 0 after 10 passes, 2 h 42 min on seven threads | run 21 |
 | Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate); top 2.12% VDD, 2.07% VSS (open) | sign-off `ir`, runs 13 and 21 |
-| Slew | 320 ps | top: 3 pins up to 330.7 ps at SS, 9 up to 324.3 ps at FF (open) | sign-off `electrical`, run 21 |
+| Slew | 320 ps | top: none over at SS; 7 pins up to 322.7 ps at FF (open) | sign-off `electrical`, run 21 |
 | Power | reported | lane 15.0 mW (run 13), top 71.4 mW (run 21), on the sign-off's simulated workload; estimates, the SRAM views being typical only | sign-off `power` |
 | DRC, LVS | clean | lane clean; top clean (deck on 50 of 248 windows, the tool's sample) | sign-off `drc`, `lvs`, runs 13 and 21 |
 | Hold buffers at the top | well under 2,000 | 809 (65 at the tree, 744 at global route) | run 21 |
@@ -88,12 +90,12 @@ broadcast record, the top's views from run 21's routed database, and
 Open (`signoff/pending` lists the first four with their figures):
 
 - Top hold at FF: -0.4 ps at one endpoint, `scan_in[1]` to a cost-table
-  entry's SI, in both modes. The timing ECO read +3.4 ps on the flow's
-  constraints, which time the scan ports differently from the sign-off's
-  modes; it has not yet been run on the sign-off's mode constraints.
-- Top slew: 3 pins up to 330.7 ps at SS and 9 up to 324.3 ps at FF against
-  320 ps. The repair at global route aims at 300 ps and the ECO does not
-  touch slew.
+  entry's SI, in both modes. The timing ECO reads every hold path at
+  +6.4 ps or more on the flow's constraints and its own extraction, so it
+  does not see this one; the 6.8 ps difference is not yet explained.
+- Top slew: 7 pins up to 322.7 ps at FF against 320 ps, after the ECO gave
+  the drivers of pins over 310 ps faster flavours (SS was 330.7 ps before
+  and is met).
 - Top static IR drop: 2.12% on VDD and 2.07% on VSS against the top's 2%,
   worst at bank half `u_bank_0.u_high`.
 - The four-state check on the netlists fails: two lane accumulators without
