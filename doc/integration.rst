@@ -132,12 +132,12 @@ Open
 The block is not signed off, although the lane is (run 13, SIGNOFF PASS).
 The top of run 21 is routed with no detailed-route marker and its whole
 sign-off passes 26 checks (routing, DRC, LVS, crossings, equivalence, power
-among them) and fails three, which stand in the project's pending list:
+among them) and leaves three open, which stand in the project's pending
+list (SIGNOFF OPEN):
 
 * Hold at FF: -0.4 ps at one endpoint, ``scan_in[1]`` to a cost-table
   entry's scan input, in both modes. Setup at SS is +6.2 ps.
-* Slew: 3 pins up to 330.7 ps at SS and 9 up to 324.3 ps at FF, against
-  320 ps.
+* Slew: 7 pins up to 322.7 ps at FF, against 320 ps; none at SS.
 * Static IR drop: 2.12% on VDD and 2.07% on VSS against the top's 2%,
   worst at bank half ``u_bank_0.u_high``.
 

@@ -36,7 +36,7 @@ but for the netlist four-state check (listed). With the pending rows the
 sign-off's verdict is SIGNOFF OPEN (`build/signoff/linnet_txs`, recorded in
 `runs/signoff.csv`), which is not a sign-off.
 
-**RTL freeze: commit `f14807c`.** Both levels of runs 13 to 18 are built
+**RTL freeze: commit `f14807c`.** Both levels of runs 13 to 21 are built
 from it: three lanes, banks of two `fakeram_256x64`, the register file's
 registered read decode and the lane's 32-bit table buses. From here an RTL
 change needs a reason from a report, a review finding or a failing test,
