@@ -132,11 +132,12 @@ top-route: $(TOP_RESULTS)/5_1_grt.odb
 # pins, so that no wire changes. 5_route.odb, the stock step's copy of
 # 5_3_fillcell.odb, is replaced; with nothing to mend it is written out
 # unchanged.
-# Run 21's sign-off read one scan-in hold path 3.8 ps below the ECO's own
-# figure on the flow's constraints (-0.4 against +3.4 ps), so the ECO keeps
-# 6 ps of hold; slew 310 ps leaves 10 ps under the sign-off's 320.
+# The ECO reads its SDC after the SPEF, as sign-off does, and then times
+# run 21's scan-in hold path as sign-off does (it read it 12 ps better
+# before, with the SDC first: flow/common/eco_timing.tcl), so 3 ps of hold
+# margin is kept; slew 310 ps leaves 10 ps under the sign-off's 320.
 ECO_SETUP_MARGIN ?= 2
-ECO_HOLD_MARGIN ?= 6
+ECO_HOLD_MARGIN ?= 3
 ECO_SLEW_LIMIT ?= 310
 top-eco: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_ROUTE_CORES) run \

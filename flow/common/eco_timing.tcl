@@ -29,6 +29,24 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_IN_DB)] 5_1_grt.sdc
 
+# Routed wires, extracted and read at each corner
+# (the same extraction as sign-off's: run 21's SPEF from both differed only
+# in the names of swapped cells)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_in.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# The project's SDC, read once the wires are: its port budgets refer to the
+# register whose clock arrival is nearest the mean (at_mean_arrival), and
+# read before the SPEF it chose another register than sign-off, 12 ps later
+# at FF. So run 21's ECO read the scan-in hold path to
+# u_decision.u_costs.gen_skip_size[0].gen_ctx[2].gen_value[0].value_q[7] at
+# +11.6 ps, and left it, where sign-off read -0.4 ps; in this order the
+# same session reads -0.9 ps (two corners loaded move the choice a little).
 set ::clock_tree_built 1
 source $::env(TXS_SDC)
 set_propagated_clock [all_clocks]
@@ -42,15 +60,6 @@ set report [open $::env(ECO_OUT_REPORT) w]
 proc eco_log {text} {
   puts $text
   puts $::report $text
-}
-
-# Routed wires, extracted and read at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_in.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
 }
 
 # Worst slacks in ps
@@ -148,10 +157,43 @@ for {set round 0} {$round < 4 && [eco_slack max] < $setup_margin} {incr round} {
   }
 }
 
+# The capture clock's cells of a register pin, from the leaf up: the
+# buffers between the register and its clock gate and the gate itself, at
+# most three cells. Behind a gate their subtree is the gate's branch, so a
+# faster flavour there moves only that branch's clock.
+proc eco_capture_clock_insts {endpoint} {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} { return {} }
+  set data_pin [sta::sta_to_db_pin $pin]
+  if {![string match *dbITerm* $data_pin]} { return {} }
+  set iterm [[$data_pin getInst] findITerm CLK]
+  if {$iterm eq "NULL" || $iterm eq ""} { return {} }
+  set found {}
+  for {set level 0} {$level < 4} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[eco_flavour $master] eq ""} break
+    lappend found $cell
+    if {[string match ICG* $master] || [llength $found] >= 3} break
+    set iterm [$cell findITerm A]
+    if {$iterm eq "NULL" || $iterm eq ""} break
+  }
+  return $found
+}
+
 # Hold: slower flavours along the failing paths, nearest the endpoint
-# first, while setup keeps its margin (or its slack at this point).
+# first, while setup keeps its margin (or its slack at this point). Where
+# no data cell can slow further (a scan-in path of hold buffers already
+# R, run 21), the capture clock's cells take a faster flavour, so that the
+# register's branch is clocked earlier, while setup keeps its floor and
+# the worst hold does not fall.
 set setup_floor [expr {min($setup_margin, [eco_slack max])}]
 set slower {SL L L R}
+set faster_clock {R L L SL}
 for {set round 0} {$round < 4 && [eco_slack min] < $hold_margin} {incr round} {
   foreach {endpoint insts} [eco_failing min $hold_margin] {
     foreach inst $insts {
@@ -167,6 +209,25 @@ for {set round 0} {$round < 4 && [eco_slack min] < $hold_margin} {incr round} {
         incr undone
       } else {
         eco_log "hold: [$inst getName] $old -> [$sibling getName]"
+        incr swaps
+      }
+    }
+    foreach inst [eco_capture_clock_insts $endpoint] {
+      set before [eco_endpoint_slack $endpoint min]
+      if {$before >= $hold_margin} break
+      set worst [eco_slack min]
+      set master [$inst getMaster]
+      set flavour [eco_flavour [$master getName]]
+      if {![dict exists $faster_clock $flavour]} continue
+      set sibling [eco_sibling $master [dict get $faster_clock $flavour]]
+      if {$sibling eq "NULL"} continue
+      set old [eco_swap $inst $sibling]
+      if {[eco_slack max] < $setup_floor || [eco_slack min] < $worst
+          || [eco_endpoint_slack $endpoint min] <= $before} {
+        eco_swap $inst [$::db findMaster $old]
+        incr undone
+      } else {
+        eco_log "hold, capture clock: [$inst getName] $old -> [$sibling getName] (for $endpoint)"
         incr swaps
       }
     }
