@@ -170,6 +170,13 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# The SDC again, on the global routes' parasitics: its port budgets refer
+# to the register whose clock arrival is nearest the mean, and chosen at
+# the tree's estimate, that register can differ from sign-off's by 12 ps
+# (flow/common/eco_timing.tcl).
+source $::env(TXS_SDC)
+set_propagated_clock [all_clocks]
 puts "Before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

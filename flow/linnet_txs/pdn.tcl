@@ -48,9 +48,19 @@ add_pdn_connect -grid block -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Banks
-# Their supply pins are horizontal M4 bars under the block's M5 straps.
+# Their supply pins are horizontal M4 bars, 0.096 um wide, every 0.768 um
+# across the whole half. The block's M5 pairs, 10.8 um apart, left one
+# pair over each 16.72 um half, whose single 0.12 um strap gathered the
+# half's 2.5 mW from all the bars (run 21: 2.12% of drop on VDD at
+# u_bank_0.u_high, against 2%). Each half now has three M5 pairs of its own,
+# 5.4 um apart, which take the block's place over it, cross every bar and
+# meet the block's M6. On run 18's placed database
+# with run 21's power, sign-off's supply analysis read 0.88% on VDD and
+# 0.86% on VSS with them, and 2.11% without (pairs every 2.7 um: 0.73%).
 define_pdn_grid -name banks -macro -cells fakeram_256x64 -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 # Lanes
 # Their supply pins are the M5 straps, met by the block's M6.
