@@ -233,7 +233,9 @@ routing to convergence).
        ``scripts/check_floorplan.tcl`` passes on the placed top of run 16,
        supply layers included. Run 21's sign-off: ``drc`` passes, and
        ``ir`` reads 2.12% on VDD and 2.07% on VSS against the top's 2%,
-       worst at a bank half, not at a lane (open, in the pending list).
+       worst at a bank half, not at a lane. With three M5 pairs of the
+       banks' own over each half, run 23's sign-off reads 1.26% on VDD and
+       1.36% on VSS (passes).
    * - 13
      - A lane of about 84 x 36.7 um with its 342 pins on one short edge.
        M5 runs vertically, so the pins go on M4 and fill about 47% of that

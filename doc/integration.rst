@@ -53,10 +53,12 @@ Macro                   Count  Use                              Power for IR
 
 The static drop is shared out as 2% at the top and 1% in the lane, 3% per
 rail in all. The lane of run 13 reads 0.78%, an estimate because the
-memories' power rests on typical-only views. The top of run 21
-reads 2.12% on VDD and 2.07% on VSS, over its 2% (open), worst at a bank
-half. The four-lane top of run 12 read 1.46% on VDD and 1.62% on VSS on
-the previous floorplan.
+memories' power rests on typical-only views. The top of run 23 (release
+1.0), with three M5 supply pairs of its own over each bank half, reads
+1.26% on VDD and 1.36% on VSS, within its 2%; run 21, without them, read
+2.12% and 2.07%. The analysis feeds the block's M9 straps as ideal
+sources, so the chip's own drop up to the block's M8 and M9 supply pins
+comes on top of these figures.
 
 With three lanes, eight 16x16 candidates take 768 cycles a block sustained,
 and the block holds ``coef_ready`` low while both coefficient banks are
@@ -122,29 +124,32 @@ Views
 
 The hand-off views (GDS, LEF, Liberty at the slow, typical and fast
 corners, the scan netlist, SPEF and the SDC of each mode) are built by the
-Makefile from the routed database. The views of run 21's routed top and
-run 13's routed lane are built by ``make handoff``; the top is not signed
-off (see Open), so they are delivered as views of an unsigned block.
+Makefile from the routed database. The views of run 23's routed top and
+routed lane (release 1.0) are built by ``make handoff``; the top is not
+signed off (see Open), so they are delivered as views of an unsigned
+block.
 
 Open
 ----
 
-The block is not signed off, although the lane is (run 13, SIGNOFF PASS).
-The top of run 21 is routed with no detailed-route marker and its whole
-sign-off passes 26 checks (routing, DRC, LVS, crossings, equivalence, power
-among them) and leaves three open, which stand in the project's pending
-list (SIGNOFF OPEN):
+The block is not signed off, although the lane is (runs 13 and 23, SIGNOFF
+PASS). Release 1.0 (commit ``b9b3f08``, run 23) routes the top with no
+detailed-route marker; its whole sign-off passes 27 checks (timing at
+every corner in both modes, IR, DRC, LVS, crossings, equivalence, power
+among them) and fails two (SIGNOFF FAIL):
 
-* Hold at FF: -0.4 ps at one endpoint, ``scan_in[1]`` to a cost-table
-  entry's scan input, in both modes. Setup at SS is +6.2 ps.
-* Slew: 7 pins up to 322.7 ps at FF, against 320 ps; none at SS.
-* Static IR drop: 2.12% on VDD and 2.07% on VSS against the top's 2%,
-  worst at bank half ``u_bank_0.u_high``.
+* Routing rules: four violations between a VSS via stack that the flow's
+  ECO stage adds after detailed routing (x 154.116 um, y 75.33 um, between
+  the north bank pairs) and the wire of ``coef_data[20]``.
+* Electrical: the pending slew row, written from run 21, had no pin left
+  to hold; no pin is over the slew limit in run 23. The row has since left
+  the pending list.
 
-Also open: the netlist four-state check (``scan_out[6:0]`` unknown after
-reset on the routed netlist, since the chains end on flops without a
-reset; two lane accumulators read unknown through ``Q & ~Q`` in
-simulation), and the scan shift simulation has no delays. Power on the
-sign-off's workload is 71.4 mW for the top with its lanes (run 21) and
-15.0 mW for one lane (run 13), estimates since the SRAM views are typical
-only.
+Setup is +7.5 ps at SS and hold +2.8 ps at FF. Also open: the netlist
+four-state check (``scan_out[6:0]`` unknown after reset on the routed
+netlist, since the chains end on flops without a reset; two lane
+accumulators read unknown through ``Q & ~Q`` in simulation), 7,295 hold
+buffers at the top against the plan's well under 2,000, and the scan shift
+simulation has no delays. Power on the sign-off's workload is 71.4 mW for
+the top with its lanes and 15.0 mW for one lane (run 23), estimates since
+the SRAM views are typical only.

@@ -542,8 +542,8 @@ power uses followpins and straps on M5, M6 and M7:
 Layer   Width (um)  Pitch (um)  Use
 ======  ==========  ==========  ==============================================================
 M1, M2  0.018       row         followpins
-M5      0.12        10.8        pairs across the followpins and the banks' M4 supply bars,
-                                stopped at each lane
+M5      0.12        10.8        pairs across the followpins, stopped at each lane
+M5      0.12        5.4         three pairs over each bank half, across its M4 supply bars
 M6      0.288       12.78       pairs joining M5 and the lanes' M5 supply pins
 M7      0.288       2.7         straps joining M6 to M8, over the lanes as well as the spine
 M8      1.6         10.8        mesh and supply pins
@@ -556,7 +556,11 @@ lane through up to 17 um of M6, for 4.12% of drop on VDD. With the M7
 straps run 12 read 1.46% on VDD and 1.62% on VSS, against the top's share
 of 2%. On the three-lane grid, run 21's sign-off passes ``drc`` and reads
 2.12% on VDD and 2.07% on VSS, over the top's 2%, worst at bank half
-``u_bank_0.u_high`` (open).
+``u_bank_0.u_high``: the block's 10.8 um M5 pairs left one pair over each
+16.72 um half, whose single strap gathered the half's 2.5 mW from all of
+its M4 bars. Each half now has three M5 pairs of its own, 5.4 um apart, in
+the banks' macro grid, joined to the block's M6; run 23 reads 1.26% on
+VDD and 1.36% on VSS (``runs/top_last_misses.rst``).
 
 The supply analysis puts a block's current on its pins' nodes nearest its
 centre line, so an M6 pair must cross each lane row on that line. The
@@ -613,11 +617,19 @@ The top has about 165 clock gates. In run 9 the branches below them
 arrived 40 to 80 ps after the free registers, and hold repair added 6,478
 buffers, with most of the misses on scan-in and flop data pins. The tree
 therefore delays the free registers' early leaves toward the gated
-branches, and the chains are stitched again after the tree so that
-consecutive flops share a branch. In run 16 no leaf needed a delay, and the
-registers saw ``core_clk`` at 362.8 to 428.4 ps. Run 18 added 65 hold
-buffers at the tree and 840 at global route, 905 in all, and met hold on
-the global routes (+9.1 ps). Run 21, from the same tree with the M2 and M3
-adjustment at global route, added 744 at global route, 809 in all; its
-sign-off reads hold -0.4 ps at FF at one scan-in endpoint (open) and setup
-+6.2 ps at SS.
+branches. The chains are stitched by location after global placement,
+before the tree; stitching them again after the tree so that consecutive
+flops share a branch, as the plan asks, is not done (open). In run 16 no leaf needed a delay, and the
+registers saw ``core_clk`` at 362.8 to 428.4 ps. The repair's own count
+of its hold buffers wraps, and the figures of 810 to 905 hold buffers once
+given here for runs 16 to 21 were read from it: counted in the database
+(``scripts/hold_buffers.tcl``), run 21's routed top holds 7,011: 6,267
+from the tree step (counted on run 22, which built the same tree again)
+and 744 from global route, against the plan's aim of well under 2,000
+(open). Of these, 4,396 feed the scan inputs (SI) of ``core_clk``
+registers, 626 and 20 their data and clock-gate enables, 1,061 ``cfg_clk``
+registers (whose hold uncertainty is 120 ps), 546 macro pins and 362
+output ports, so the skew between the gated branches that consecutive
+chain flops sit on still costs most of them. Run 21's sign-off, after the
+ECO of commit ``0f0f5c5``, reads hold +3.4 ps at FF and setup +6.2 ps at
+SS.

@@ -32,6 +32,8 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 19     linnet_txs  detailed route [b]   +10.2     0          +9.1     0         751    3,326 um2    ``top_detailed_route.rst``
 20     linnet_txs  detailed route [b]   +0.5      0          +8.0     0         17     3,326 um2    ``top_detailed_route.rst``
 21     linnet_txs  GDS, sign-off        +6.2      0          -0.4     0         0      4,157 um2    ``top_detailed_route.rst``
+22     linnet_txs  GDS, sign-off        +5.8      0          +3.1     0         0      4,157 um2    ``top_last_misses.rst``
+23     linnet_txs  GDS, sign-off        +7.5      0          +2.8     0         0      4,179 um2    ``top_last_misses.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -74,3 +76,13 @@ are the sign-off's (hold at FF, cell area the sign-off's). [b] Runs 19 and 20 we
 fourth and eighth passes); their DRC column counts the markers of their
 last pass, and their WNS and hold are the flow's after repair on the
 global routes.
+
+Runs 22 and 23 are each one ``make signoff`` from a clean checkout, of
+commits ``0f0f5c5`` (run 22: run 21's flow with the ECO reading its SDC
+after the extracted wires) and ``b9b3f08`` (run 23: that, the bank halves'
+own M5 supply pairs and the SDC read again on the global routes). Each
+rebuilt the lane as well, which gave run 13's figures again; the rows are
+the top's sign-off figures (hold at FF, cell area the sign-off's). Run 23
+is release 1.0; its DRC column counts the detailed router's last markers,
+while the sign-off's routing check found four LEF-rule violations at a
+supply-via stack that the ECO stage adds after routing.

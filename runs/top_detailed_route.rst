@@ -235,7 +235,9 @@ The whole sign-off of that database, with the pending rows:
 Slew at SS is met (330.7 ps before), and at FF 7 pins stay over, up to
 322.7 ps (9 up to 324.3 ps before). The hold path is unchanged: the ECO
 reads every hold path at +6.4 ps or more, so it never sees this one, and
-the 6.8 ps between its figure and the sign-off's is not explained yet. IR
+the 6.8 ps between its figure and the sign-off's was not explained then
+(it is in ``runs/top_last_misses.rst``: the ECO read its SDC before the
+extracted wires). IR
 drop is untouched by flavour swaps. Scan shift, flat timing and the
 routed floorplan check pass again on this database, and the netlist
 four-state check fails as before (668 errors, ``scan_out[6:0]``). The

@@ -70,12 +70,30 @@ Slew: one long net of 53 loads
 
 All seven pins over 320 ps at FF are loads of one net, ``net3455``, a
 BUFx10 SL (``place3456``, from placement's buffering) at (65, 45) um with
-53 loads between x 44 and 62 um and y 42 and 72 um, 28.4 fF of wire. The
-far end reads 322.7 ps at FF and 307.3 ps at SS in sign-off. The repair at
-global route had left it under its 300 ps aim on estimated wires, and its
-driver has no faster flavour, so no swap can mend it. The repair now aims
-at 280 ps (``flow/linnet_txs/global_route.tcl``, commit ``293627b``), 12.5%
-under the limit, which asks for a split of such nets before routing.
+53 loads between x 44 and 62 um and y 42 and 72 um, in the cost tables'
+crowded corner north of lane 0. Routed, it is 141.5 um long on M2 to M6
+with 306 vias (the nets of 84 and 87 loads beside it are 88 um long); the
+far end reads 322.7 ps at FF and 307.3 ps at SS in sign-off. On run 21's
+global routes the repair step's own estimate (``estimate_parasitics
+-global_routing``) at the worst pin, ``_25681_/A3``, was 217.8 ps, so
+neither its 300 ps aim nor any aim near it splits the net, and the driver
+has no faster flavour for the ECO. A lower aim was written for run 23 and
+withdrawn before it ran, once this estimate was read. The row stays in
+``signoff/pending`` with this cause; splitting the net before routing
+(a fanout or wire-length limit on this net) is the open fix.
+
+A route ECO on run 21's routed database was tried once as a scratch
+script, not in the flow: a BUFx6f SL at the centroid of the 26 loads
+farthest from the driver, the far loads moved to its output net, every
+other cell locked around ``detailed_placement``, the net's wires
+destroyed, incremental global route, fillers again, and ``detailed_route``.
+Inserting the buffer with ``insert_buffer -load_pins`` crashed in one of two
+attempts (signal 11 in ``makeNewInstName``); made with ``dbInst_create``
+and ``dbNet_create`` it was placed at (47.6, 66.2) um. The detailed router
+then took 8 min 40 s and 11.5 GB for the first 20% of its first pass on
+four threads, and the trial was stopped there, so that the memory of the
+two runs routing beside it (runs 22 and 23) was not put at risk. Its
+outcome is not known.
 
 IR: one M5 strap over each bank half
 ------------------------------------
@@ -110,4 +128,132 @@ added the supply-via stack of ``flow/common/supply_vias.tcl``, and VSS
 failed its connectivity check (PSM-0069), as the flow's does before that
 step. The adopted grid puts three
 pairs of its own over each half, in place of the block's one, and meets
-the block's M6 (``flow/linnet_txs/pdn.tcl``, commit ``293627b``).
+the block's M6 (``flow/linnet_txs/pdn.tcl``, commit ``b9b3f08``).
+
+Hold buffers: the repair's count wraps
+--------------------------------------
+
+Run 22's tree step (``4_1_cts.log``) ends its hold repair with::
+
+   final |       0 |      65 |            0 |    +2.9% | -63.501 | -2912.860 | u_regport.held_write_data[10]$_DFFE_PP_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 65 hold buffers.
+
+while its table's buffer column had climbed to 742 and started again from
+2, and the area column grew by 2.9%. Its database holds 6,267 instances
+named ``hold<N>``. The figures of 65 hold buffers at the tree and 810 to
+905 in all, which the run records of runs 16 to 21 and the README gave
+from these summary lines, were wrong. ``scripts/hold_buffers.tcl`` counts
+them in the database and follows each to the first register or macro pin
+it feeds; on run 21's routed top:
+
+=======================================  =======
+Hold buffers feeding                     count
+=======================================  =======
+``core_clk`` registers' scan inputs      4,396
+``core_clk`` registers' data inputs      626
+``core_clk`` clock-gate enables          20
+``cfg_clk`` registers' data inputs       936
+``cfg_clk`` registers' scan inputs       125
+macro pins                               546
+output ports                             362
+all                                      7,011
+=======================================  =======
+
+That is 7,011 of the top's 30,176 cells, against the plan's aim of well
+under 2,000, which is not met. Most sit on scan-in paths between
+``core_clk`` registers on different branches of the tree; the chains are
+stitched by location after the tree, not by branch. The lane's routed
+database (run 13) holds 441.
+
+Runs 22 and 23: ``make signoff`` from clean checkouts
+-----------------------------------------------------
+
+Both runs are one ``make signoff`` each in a fresh clone, side by side on
+seven cores each (``taskset``), every stage on its pinned thread count
+(eight, the top's detailed routing seven): run 22 on commit ``0f0f5c5``
+(the ECO of this record on run 21's flow), run 23 on commit ``b9b3f08``
+(that and the banks' own M5 pairs, and the SDC read again on the global
+routes). In a clone outside the project's workspace the sign-off's
+``lock`` check has no locked copy to compare and reads N/A.
+
+Run 22
+~~~~~~
+
+The lane is built again and signs off (SIGNOFF PASS, 27 checks, setup
++13.8 ps, hold +6.8 ps, the figures of run 13). The top repeats run 21's
+flow on the same inputs, though not to the marker: global route ended at
+setup +1.3 ps and hold +9.4 ps with 744 hold buffers (run 21: +1.3 and
++10.0 ps), and the detailed router's passes read 11,145, 2,403, 1,948,
+276, 55, 28, 27, 27 and 0 markers (3 h 19 min beside run 23). The ECO read
+setup +5.8 ps and hold -3.1 ps and left hold at +3.1 ps with 30 swaps.
+Sign-off of the top::
+
+   FAIL  electrical   13 of 14 items passed, 71 s
+           fail pending/slew/*: nothing fails under the pending row linnet_txs:electrical:slew/*: remove the row
+   OPEN  ir           0 of 2 items passed, 340 s
+           fail drop/VDD: 2.1189 % (at most 2), 14.8 mV at u_bank_0.u_high (141.146, 54.384)
+           fail drop/VSS: 2.0714 % (at most 2), 14.5 mV at u_bank_0.u_high (141.146, 54)
+   SIGNOFF FAIL linnet_txs (not signed off): 27 passed; failed: electrical; open: ir
+
+Setup +5.8 ps and hold +3.1 ps pass at every corner in both modes, and no
+pin is over the slew limit: this routing left ``net3455``'s far end under
+320 ps, so the pending slew row, written from run 21, had nothing to hold
+and the electrical check fails on the row itself. IR is run 21's, as the
+grid is. Of the project's checks, scan shift, flat timing, latency, the
+RTL four-state check and the floorplan check on the placed and the routed
+top pass; the netlist four-state check fails as listed. The whole
+``make signoff`` took 4 h 22 min 36 s (15,756 s).
+
+Run 23 (release 1.0)
+~~~~~~~~~~~~~~~~~~~~
+
+The lane signs off again (SIGNOFF PASS, 27 checks, run 13's figures). At
+the top, the SDC read again on the global routes changed the repair there:
+before it, setup -76.8 ps and hold -19.0 ps (run 22: -146.0 and -60.8 ps),
+after it +3.9 and -0.7 ps; the tree step's repair had added 6,739 hold
+buffers and global route 556 (``scripts/hold_buffers.tcl``: 7,295 on the
+routed top, 4,378 of them on ``core_clk`` scan inputs). Global route ended
+with no overflow (27.9% of the resources). The detailed router's passes
+read 10,943, 2,579, 1,942, 452, 76, 8, 6, 6 and 0 markers (3 h 32 min
+beside run 22); the last six sat on one gated clock net of the cost
+tables at (57, 59.7) um. The ECO read setup +7.5 ps and hold -0.9 ps and
+left hold at +3.1 ps with 38 swaps. Sign-off of the top::
+
+   FAIL  electrical   13 of 14 items passed, 79 s
+           fail pending/slew/*: nothing fails under the pending row linnet_txs:electrical:slew/*: remove the row
+   FAIL  routing      4 of 6 items passed, 295 s
+           fail rules/Lef58CutSpacingTable/V3: 1 in build/signoff/linnet_txs/routing/violations.txt: VSS and coef_data[20] at 154.151 75.303 um
+           fail rules/Lef58EolKeepOut/M3: 3 in build/signoff/linnet_txs/routing/violations.txt: VSS and coef_data[20] at 154.156 75.303 um, ...
+   PASS  ir           2 of 2 items passed, 431 s
+   SIGNOFF FAIL linnet_txs (not signed off): 27 passed; failed: routing, electrical
+
+=================================  ==================  ==================  ==================
+Figure (sign-off of the top)       run 21              run 22              run 23
+=================================  ==================  ==================  ==================
+Setup at SS                        +6.2 ps             +5.8 ps             +7.5 ps
+Hold at FF                         -0.4 ps             +3.1 ps             +2.8 ps
+Pins over the slew limit           7 (322.7 ps, FF)    0                   0
+Static drop, VDD / VSS             2.12% / 2.07%       2.12% / 2.07%       1.26% / 1.36%
+Routing rules (LEF)                pass                pass                4 violations
+Cell area                          4,157 um2           4,157 um2           4,179 um2
+Power                              71.4 mW             71.4 mW             71.4 mW
+Hold buffers (database count)      7,011               7,011               7,295
+Verdict                            OPEN                FAIL                FAIL
+``make signoff`` duration          not run whole       4 h 22 min 36 s     4 h 39 min 19 s
+=================================  ==================  ==================  ==================
+
+The routing violations are the supply-via stack of
+``flow/common/supply_vias.tcl`` (VSS rail at y 75.33 um, x 154.116 um,
+between the north bank pairs), which the ECO stage adds after detailed
+routing, against the wire of ``coef_data[20]``, which this run's router
+had drawn beside that spot without knowing of the stack; in runs 21 and
+22 nothing ran there. The fix at its cause is to add the stack with the
+grid (the flow's ``POST_PDN_TCL`` hook), so that placement and routing see
+it; that is not yet run. The slew row had nothing to hold: in runs 22 and
+23 no pin is over 320 ps (``net3455`` routed differently), and it leaves
+``signoff/pending`` after this release. IR passes with the banks' own M5
+pairs: 1.26% on VDD (worst at a clock buffer at (161.7, 65.3) um) and
+1.36% on VSS (at (140.4, 32.1) um); the grid trial on the placed database
+had read 0.88% and 0.86% without the tree's and the hold buffers' power. The project's checks
+pass as in run 22 but for the netlist four-state check (listed).

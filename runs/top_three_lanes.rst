@@ -123,8 +123,13 @@ Slew violators after repair          not reached    6              0
 .. [1] congested cells after five of the extra iterations; the run was stopped.
 
 Run 18 went on to detailed routing with no overflow and setup and hold met
-on the global routes. Its hold buffers, 905 in all, are well under the
-2,000 that the plan aims at; run 9 had 6,478.
+on the global routes. Its hold buffers were given here as 905 in all, well
+under the 2,000 that the plan aims at. That figure, and the hold-buffer
+rows of the table above, are the repair's own summary lines, whose count
+wraps: counted in the database by ``scripts/hold_buffers.tcl``, run 21's
+routed top holds 7,011, and run 22, which built run 18's tree again from
+the same inputs, holds 6,267 after the tree step
+(``runs/top_last_misses.rst``). The aim is not met.
 
 Detailed routing
 ----------------
