@@ -145,7 +145,8 @@ named ``hold<N>``. The figures of 65 hold buffers at the tree and 810 to
 905 in all, which the run records of runs 16 to 21 and the README gave
 from these summary lines, were wrong. ``scripts/hold_buffers.tcl`` counts
 them in the database and follows each to the first register or macro pin
-it feeds; on run 21's routed top:
+it feeds (it stops with an error, exit status 1, on a database that is
+not there, as seen); on run 21's routed top:
 
 =======================================  =======
 Hold buffers feeding                     count
@@ -242,6 +243,11 @@ Hold buffers (database count)      7,011               7,011               7,295
 Verdict                            OPEN                FAIL                FAIL
 ``make signoff`` duration          not run whole       4 h 22 min 36 s     4 h 39 min 19 s
 =================================  ==================  ==================  ==================
+
+``runs/signoff.csv`` holds run 23's figures, written by a second sign-off
+run of the top with ``--record`` on run 23's databases (the same verdict:
+routing and electrical fail; the record check is not applicable in a run
+that writes the record).
 
 The routing violations are the supply-via stack of
 ``flow/common/supply_vias.tcl`` (VSS rail at y 75.33 um, x 154.116 um,
