@@ -30,8 +30,9 @@ proc instances_of {master_name} {
 
 # Spread pins in the given order along one edge, from one offset to another
 # (microns along the edge, west to east or south to north), each on the
-# nearest free routing track of its layer.
-proc place_pins_along {names side layer from to} {
+# nearest free routing track of its layer. No pin comes within a span of
+# 'avoid' ({from to} pairs, microns along the edge).
+proc place_pins_along {names side layer from to {avoid {}}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set tech_layer [[ord::get_db_tech] findLayer $layer]
@@ -56,9 +57,18 @@ proc place_pins_along {names side layer from to} {
     set best ""
     foreach track $tracks {
       if {[dict exists $taken $track]} continue
-      if {$best eq "" || abs($track - $target) < abs($best - $target)} {
-        set best $track
+      if {$best ne "" && abs($track - $target) >= abs($best - $target)} continue
+      set pin_from [expr {$track - [dbu $width] / 2}]
+      set pin_to [expr {$track + [dbu $width] / 2}]
+      set clear 1
+      foreach span $avoid {
+        lassign $span span_from span_to
+        if {$pin_to > [dbu $span_from] && $pin_from < [dbu $span_to]} { set clear 0; break }
       }
+      if {$clear} { set best $track }
+    }
+    if {$best eq ""} {
+      error "place_pins_along: no free track for $name on the $side edge"
     }
     dict set taken $best 1
     set along [microns $best]

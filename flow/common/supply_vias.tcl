@@ -6,6 +6,13 @@
 # VSS (PSM-0069 in the final report). The M5 VSS stripe at x 154.056 runs
 # over it, and the stacks on that stripe stop at the rail below.
 #
+# The cause was the coefficient pins beside that stripe: the generator drops
+# a stack that comes too near a pin (PDN-0195). The top's floorplan now
+# keeps its M5 pins off the supply pairs' columns, and the generator then
+# builds every stack (floorplan with the fix: no PDN-0195, and this script
+# adds none). It stays in the ECO stage as a guard and prints what it adds;
+# a stack added after routing can meet signal wires, as in run 23.
+#
 # For each supply net, every M2 rail that no M2-to-M3 via touches gets a
 # stack where a stripe of its net crosses it, built from the block vias of
 # a stack already on that stripe. Sourced by eco_timing.tcl before the

@@ -129,9 +129,24 @@ foreach row [$block getRows] {
 # and decisions leave on the south edge over the middle of the spine, both
 # on M5. The register port, clocks, resets and scan are on the west edge on
 # M4, beside the open rows north of lane 0.
+#
+# No M5 pin stands on the column of one of the block grid's M5 supply
+# pairs (pdn.tcl: a VSS and a VDD strap of 0.12 um, 0.072 um apart, a pair
+# every 10.8 um from 2.7 um east of the core's west edge), nor within
+# 0.2 um of it. The power grid generator drops the via stack from a
+# stripe to the outer row's rail where a pin lies beside it (PDN-0195,
+# run 23: the north rail between the bank pairs, x 150.6 to 162.4 um, then
+# had no path to VSS, and the stack added after routing met coef_data[20]'s
+# wires in four places).
+set core_left [microns [$core xMin]]
+set m5_supply_columns {}
+for {set strap [expr {$core_left + 2.7}]} {$strap < $core_right} {set strap [expr {$strap + 10.8}]} {
+  lappend m5_supply_columns [list [expr {$strap - 0.06 - 0.2}] [expr {$strap + 0.192 + 0.06 + 0.2}]]
+}
 place_pins_along [port_names {coef_ready coef_valid coef_data[*]}] north M5 \
-  [expr {$gap_west + 1.0}] [expr {$gap_east - 1.0}]
-place_pins_along [port_names {dec_ready dec_valid dec_data[*]}] south M5 120.0 195.0
+  [expr {$gap_west + 1.0}] [expr {$gap_east - 1.0}] $m5_supply_columns
+place_pins_along [port_names {dec_ready dec_valid dec_data[*]}] south M5 120.0 195.0 \
+  $m5_supply_columns
 
 set west_pins [concat \
   [port_names {scan_in[*] scan_out[*] scan_en}] \
