@@ -152,6 +152,13 @@ if {[info exists ::env(MACRO_CLOCK_MAX_WIRE)]} {
 }
 global_connect
 
+# Scan chains by leaf
+# Trial, off unless TXS_SCAN_RESTITCH is 1: the chains are stitched again
+# leaf by leaf before the hold repair (flow/common/scan_restitch.tcl).
+if {[info exists ::env(TXS_SCAN_RESTITCH)] && $::env(TXS_SCAN_RESTITCH) == 1} {
+  source $::env(TXS_FLOW)/common/scan_restitch.tcl
+}
+
 # Constraints again
 # The port budgets follow the built tree, so the SDC is read again now that
 # it can name a reference register.
@@ -162,6 +169,13 @@ estimate_parasitics -placement
 # The top's clock gates leave their branches 40 to 70 ps behind the free
 # registers, and the scan-in and bank input paths across that skew need more
 # hold buffers than the default cap of 20% of the instances.
+# Trial, off unless TXS_HOLD_DELAY_CELLS is 1: the R flavour's delay cells
+# (HB1xp67 to HB4xp67, barred with the other xp cells by the flow's
+# don't-use list) are freed for this repair, so that a hold miss of 120 ps
+# (cfg_clk's hold uncertainty) takes a few cells instead of ten BUFx2.
+if {[info exists ::env(TXS_HOLD_DELAY_CELLS)] && $::env(TXS_HOLD_DELAY_CELLS) == 1} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+}
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

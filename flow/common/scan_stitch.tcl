@@ -174,4 +174,8 @@ proc scan_stitch::run {} {
   }
 }
 
-scan_stitch::run
+# flow/common/scan_restitch.tcl reads these procedures to stitch again
+# after the clock tree, and sets ::scan_stitch_procedures_only first.
+if {![info exists ::scan_stitch_procedures_only]} {
+  scan_stitch::run
+}
