@@ -235,7 +235,9 @@ routing to convergence).
        ``ir`` reads 2.12% on VDD and 2.07% on VSS against the top's 2%,
        worst at a bank half, not at a lane. With three M5 pairs of the
        banks' own over each half, run 23's sign-off reads 1.26% on VDD and
-       1.36% on VSS (passes).
+       1.36% on VSS (passes); run 24's reads 2.82% on VDD (fails), worst in
+       the channel between the bank pairs, which one block M5 pair feeds
+       (``runs/top_last_misses.rst``).
    * - 13
      - A lane of about 84 x 36.7 um with its 342 pins on one short edge.
        M5 runs vertically, so the pins go on M4 and fill about 47% of that

@@ -56,7 +56,9 @@ rail in all. The lane of run 13 reads 0.78%, an estimate because the
 memories' power rests on typical-only views. The top of run 23 (release
 1.0), with three M5 supply pairs of its own over each bank half, reads
 1.26% on VDD and 1.36% on VSS, within its 2%; run 21, without them, read
-2.12% and 2.07%. The analysis feeds the block's M9 straps as ideal
+2.12% and 2.07%. The top of run 24 (release 1.1), on the same grid, reads
+2.82% on VDD (over its 2%) and 1.89% on VSS, worst at a clock buffer in
+the channel between the bank pairs, which one M5 pair feeds (open). The analysis feeds the block's M9 straps as ideal
 sources, so the chip's own drop up to the block's M8 and M9 supply pins
 comes on top of these figures.
 
@@ -124,32 +126,35 @@ Views
 
 The hand-off views (GDS, LEF, Liberty at the slow, typical and fast
 corners, the scan netlist, SPEF and the SDC of each mode) are built by the
-Makefile from the routed database. The views of run 23's routed top and
-routed lane (release 1.0) are built by ``make handoff``; the top is not
+Makefile from the routed database. The views of run 24's routed top and
+routed lane (release 1.1) are built by ``make handoff``; the top is not
 signed off (see Open), so they are delivered as views of an unsigned
 block.
 
 Open
 ----
 
-The block is not signed off, although the lane is (runs 13 and 23, SIGNOFF
-PASS). Release 1.0 (commit ``b9b3f08``, run 23) routes the top with no
-detailed-route marker; its whole sign-off passes 27 checks (timing at
-every corner in both modes, IR, DRC, LVS, crossings, equivalence, power
-among them) and fails two (SIGNOFF FAIL):
+The block is not signed off, although the lane is (runs 13, 23 and 24,
+SIGNOFF PASS). Release 1.1 (commit ``529dbe1``, run 24) routes the top
+with no detailed-route marker and no routing-rule violation; its whole
+sign-off passes 27 checks (timing at every corner in both modes, routing,
+DRC, LVS, crossings, equivalence, power among them) and fails two
+(SIGNOFF FAIL):
 
-* Routing rules: four violations between a VSS via stack that the flow's
-  ECO stage adds after detailed routing (x 154.116 um, y 75.33 um, between
-  the north bank pairs) and the wire of ``coef_data[20]``.
-* Electrical: the pending slew row, written from run 21, had no pin left
-  to hold; no pin is over the slew limit in run 23. The row has since left
-  the pending list.
+* IR: 2.82% of drop on VDD against the top's 2% (1.89% on VSS), worst at
+  a clock buffer at (161.8, 38.9) um in the channel between the two bank
+  pairs, whose rows one M5 supply pair 7.7 um away feeds. M5 pairs every
+  5.4 um read 1.00% and 1.39% in a trial on the tree database; not yet in
+  the flow.
+* Electrical: 19 pins over the 320 ps slew limit at FF (worst 344.4 ps),
+  all loads of one buffer's 66-load net north of lane 0.
 
-Setup is +7.5 ps at SS and hold +2.8 ps at FF. Also open: the netlist
+Setup is +6.0 ps at SS and hold +3.0 ps at FF. Also open: the netlist
 four-state check (``scan_out[6:0]`` unknown after reset on the routed
 netlist, since the chains end on flops without a reset; two lane
-accumulators read unknown through ``Q & ~Q`` in simulation), 7,295 hold
-buffers at the top against the plan's well under 2,000, and the scan shift
-simulation has no delays. Power on the sign-off's workload is 71.4 mW for
-the top with its lanes and 15.0 mW for one lane (run 23), estimates since
-the SRAM views are typical only.
+accumulators read unknown through ``Q & ~Q`` in simulation), 7,578 hold
+buffers at the top against the plan's well under 2,000 (1,519 at global
+route with two trial switches of the tree step, not yet signed off), and
+the scan shift simulation has no delays. Power on the sign-off's workload
+is 71.4 mW for the top with its lanes and 15.0 mW for one lane (run 24),
+estimates since the SRAM views are typical only.

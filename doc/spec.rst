@@ -560,7 +560,10 @@ of 2%. On the three-lane grid, run 21's sign-off passes ``drc`` and reads
 16.72 um half, whose single strap gathered the half's 2.5 mW from all of
 its M4 bars. Each half now has three M5 pairs of its own, 5.4 um apart, in
 the banks' macro grid, joined to the block's M6; run 23 reads 1.26% on
-VDD and 1.36% on VSS (``runs/top_last_misses.rst``).
+VDD and 1.36% on VSS (``runs/top_last_misses.rst``). Run 24 reads 2.82%
+on VDD, worst at a clock buffer in the 14 um channel between the bank
+pairs, whose rows get supply only from the block's one M5 pair in it;
+pairs every 5.4 um read 1.00% in a trial on its tree database (open).
 
 The supply analysis puts a block's current on its pins' nodes nearest its
 centre line, so an M6 pair must cross each lane row on that line. The
@@ -619,7 +622,11 @@ buffers, with most of the misses on scan-in and flop data pins. The tree
 therefore delays the free registers' early leaves toward the gated
 branches. The chains are stitched by location after global placement,
 before the tree; stitching them again after the tree so that consecutive
-flops share a branch, as the plan asks, is not done (open). In run 16 no leaf needed a delay, and the
+flops share a branch, as the plan asks, is a trial switch of the tree step
+(``TXS_SCAN_RESTITCH=1``, ``flow/common/scan_restitch.tcl``), off in the
+release flow: with it and the delay cells freed for the tree's hold
+repair, the top held 1,519 hold buffers at global route (run 27,
+``runs/top_hold_buffers.rst``), not yet signed off (open). In run 16 no leaf needed a delay, and the
 registers saw ``core_clk`` at 362.8 to 428.4 ps. The repair's own count
 of its hold buffers wraps, and the figures of 810 to 905 hold buffers once
 given here for runs 16 to 21 were read from it: counted in the database

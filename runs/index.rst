@@ -34,6 +34,10 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 21     linnet_txs  GDS, sign-off        +6.2      0          -0.4     0         0      4,157 um2    ``top_detailed_route.rst``
 22     linnet_txs  GDS, sign-off        +5.8      0          +3.1     0         0      4,157 um2    ``top_last_misses.rst``
 23     linnet_txs  GDS, sign-off        +7.5      0          +2.8     0         0      4,179 um2    ``top_last_misses.rst``
+24     linnet_txs  GDS, sign-off        +6.0      0          +3.0     0         0      4,182 um2    ``top_last_misses.rst``
+25     linnet_txs  global route         +1.3      0          +10.0    21        n/a    not read     ``top_hold_buffers.rst``
+26     linnet_txs  global route         +12.5     0          +7.8     0         n/a    3,899 um2    ``top_hold_buffers.rst``
+27     linnet_txs  detailed route [c]   +12.1     0          +10.0    0         2,335  3,799 um2    ``top_hold_buffers.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -86,3 +90,21 @@ the top's sign-off figures (hold at FF, cell area the sign-off's). Run 23
 is release 1.0; its DRC column counts the detailed router's last markers,
 while the sign-off's routing check found four LEF-rule violations at a
 supply-via stack that the ECO stage adds after routing.
+
+Run 24 is one ``make signoff`` from a clean checkout of commit ``529dbe1``
+(run 23's flow with the top's M5 edge pins kept off the M5 supply pairs'
+columns) on eight cores; its lane gave run 13's figures again, and the row
+gives the top's sign-off figures (hold at FF, cell area the sign-off's).
+Run 24 is release 1.1. Runs 25 to 27 take the placed database of a
+top-only build of ``529dbe1`` (whose global route read the same figures as
+run 24's) through the tree step and global route with the trial switches
+of commit ``aed0db0``: chains stitched again leaf by leaf after the tree
+(run 25 in columns, runs 26 and 27 in nearest-neighbour tours) and, in run
+27, delay cells for the tree step's hold repair. Their WNS and hold are
+the flow's after repair on the global routes, their cell area the
+standard cells' without taps and fillers, and run 25's overflow is the
+global router's total. [c] Run 27's detailed routing ran beside run 24's
+final steps and was stopped in its fourth pass; its passes had read
+11,732, 2,773 and 2,335 markers (run 24: 11,255, 2,370 and 1,934), and its
+DRC column counts the third.
+

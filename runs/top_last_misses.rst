@@ -1,5 +1,5 @@
-Top: run 21's last three sign-off misses, and runs 22 and 23
-============================================================
+Top: run 21's last three sign-off misses, and runs 22 to 24
+===========================================================
 
 Run 21 left three items open at the top (``runs/top_detailed_route.rst``):
 hold -0.4 ps at FF on one scan-in endpoint, slew up to 322.7 ps at FF on
@@ -263,3 +263,94 @@ pairs: 1.26% on VDD (worst at a clock buffer at (161.7, 65.3) um) and
 1.36% on VSS (at (140.4, 32.1) um); the grid trial on the placed database
 had read 0.88% and 0.86% without the tree's and the hold buffers' power. The project's checks
 pass as in run 22 but for the netlist four-state check (listed).
+
+Run 24 (release 1.1): the supply-via stack at its cause
+-------------------------------------------------------
+
+Before run 24 the cause of run 23's routing violations was traced one step
+further. The grid generator's log of the floorplan (``2_4_floorplan_pdn``)
+reads::
+
+   [WARNING PDN-0195] Removing 7 via(s) between M2 and M5 at (154.1160 um, 75.3290 um) for VSS
+
+and four more at y 0.271 um on the south edge. The VSS strap of the M5
+pair at x 154.056 to 154.176 um ends at y 75.352 um, and the M5 pins of
+``coef_data[19]`` (x 154.032 to 154.056 um) and ``coef_data[20]`` (x
+154.224 to 154.248 um) start at y 75.408 um beside it: the generator drops
+a stack that comes too near a pin. The decision pins on the south edge do
+the same to four stacks there, on rails that other stacks join. Commit
+``529dbe1`` keeps every M5 edge pin of the top 0.2 um clear of the
+columns of the block grid's M5 pairs (``place_pins_along`` takes a list
+of spans to avoid, ``flow/linnet_txs/floorplan.tcl`` derives them from
+the grid's offset and pitch). On a floorplan with it, the generator
+reported no PDN-0195, the 66 north pins spread from 150.576 to 162.432 um
+as before, and ``flow/common/supply_vias.tcl`` added no stack; the
+``POST_PDN_TCL`` route named above was not needed.
+
+Run 24 is one ``make signoff`` from a clean checkout of ``529dbe1`` on
+eight cores (``taskset -c 0-7``; every stage on eight threads, the top's
+detailed routing on seven), 13,290 s (3 h 41 min 30 s). The lane signs
+off again (SIGNOFF PASS, 27 checks). At the top, global route ended with
+no overflow (27.79% of the resources, 292,549 um) at setup +10.5 ps and
+hold +5.4 ps after its repair; the detailed router's passes read 11,255,
+2,370, 1,934, 223, 42, 11, 4, 4 and 0 markers (2 h 49 min); the ECO
+stage read setup +6.0 ps and hold -6.0 ps and left hold at +2.2 ps with
+78 swaps, and added no supply-via stack. Sign-off of the top::
+
+   FAIL  electrical   7 of 13 items passed, 60 s
+           fail slew/func/FF: 19 pins over; worst _25881_/B2 0.3444 ns (at most 0.32), _25147_/A 0.3443 ns (at most 0.32)
+   PASS  routing      5 of 5 items passed, 176 s
+   FAIL  ir           1 of 2 items passed, 318 s
+           fail drop/VDD: 2.8247 % (at most 2), 19.8 mV at clkbuf_3_7_0_core_clk_regs (161.838, 38.88)
+   SIGNOFF FAIL linnet_txs (not signed off): 27 passed; failed: ir, electrical
+
+(slew fails in both modes at SS, TT and FF: 12 pins at SS and TT, 19 at
+FF.) Routing passes: the four violations of run 23 are gone with their
+cause. Setup is +6.0 ps at SS and hold +3.0 ps at FF; VSS drops 1.89%.
+The project's checks pass as in runs 22 and 23 but for the netlist
+four-state check (listed).
+
+Slew: one net of 66 loads again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both worst pins are loads of one net, ``net3485``: a ``BUFx10``
+(``place3486``, from placement's buffering, fed by an ``OR4x1``) at
+(72.1, 43.7) um, at one corner of its 66 loads, which spread over x 43.0
+to 72.1 um and y 41.6 to 66.7 um in the open rows north of lane 0. It is
+run 21's case (``net3455``, a ``BUFx10`` at (65, 45) um with 53 loads) in
+another routing: the global-route repair reads such a net well under the
+limit (217.8 ps for run 21's), the routed net comes out over it, and the
+ECO stage has already given the buffer its fastest flavour (L to SL).
+The routed top has 231 signal nets of 30 loads or more, 40 of them with
+57 to 89, each of these 40 driven by a buffer; only this one fails. Not fixed: the fix needs the net split before
+routing (a fanout or slew margin for such nets at placement or global
+route), judged at global route against the routed slew.
+
+IR: the channel between the bank pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst VDD node is a ``BUFx12f`` clock buffer at (161.8, 38.9) um, in
+the 14 um channel between the two bank pairs (x 149.5 to 163.5 um). Its
+rows get supply only from the block grid's one M5 pair at x 154.1 um,
+7.7 um west, over the 0.018 um M2 followpins; the banks' own M5 pairs
+stay over the banks and do not reach the rails. Run 23's worst VDD node
+was in the same channel (a clock buffer at (161.7, 65.3) um, 1.26%); in
+run 24 a larger load sits there. Grid variants were judged on run 24's
+tree database (``4_cts.odb``), the grid drawn again by ``pdngen`` with the
+signal wires taken off, and sign-off's own supply-analysis script with run
+24's sign-off powers (the few hold buffers that global route added are
+absent):
+
+==============================================  ========  ========
+Grid                                            VDD drop  VSS drop
+==============================================  ========  ========
+run 24's grid (M5 pairs every 10.8 um)          3.13%     2.11%
+block grid's M5 pairs every 5.4 um              1.00%     1.39%
+==============================================  ========  ========
+
+The first row reads 0.3 and 0.2 points above sign-off's 2.82% and 1.89%
+on the routed top, from which the tree database differs in the hold
+buffers of global route and the cells that they moved. The second puts a pair 5.4 um from every row of the channel. It is not in the
+flow yet: it doubles the M2-to-M5 stacks, which take M3 and M4 tracks,
+and it moves the columns that the edge pins avoid; it is to be judged at
+global route first.

@@ -11,7 +11,7 @@ bit. The block is a 4:1 strip of 302.4 x 75.6 um with about 51,500 cells
 and ten SRAM macros, with the coefficients entering on the north edge and
 the records leaving on the south edge.
 
-![Routed top level, run 23, release 1.0 (GDS): lane 0 west, lanes 1 and 2 east, the four bank halves on the north edge](runs/linnet_txs_route.png)
+![Routed top level, run 24, release 1.1 (GDS): lane 0 west, lanes 1 and 2 east, the four bank halves on the north edge](runs/linnet_txs_route.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
@@ -20,45 +20,46 @@ review table in `doc/design_review.rst` and the reference model in
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit `b9b3f08`: one
-`make signoff` from a clean checkout of it (run 23) rebuilt both levels
-from the sources in 4 h 39 min and gave **SIGNOFF PASS for the lane** and
-**SIGNOFF FAIL for the top**. The top fails two checks and passes 27,
-timing, IR, DRC, LVS, equivalence and power among them: `routing` (four
-LEF-rule violations where a supply-via stack, added after detailed routing,
-meets the wire of `coef_data[20]`) and `electrical` (the pending slew row,
-written from run 21, had no pin left to hold: no pin is over the slew
-limit). See Release 1.0 below and `runs/top_last_misses.rst`.
+The design is **not signed off**. Release 1.1 is commit `529dbe1`: one
+`make signoff` from a clean checkout of it (run 24) rebuilt both levels
+from the sources in 3 h 41 min and gave **SIGNOFF PASS for the lane** and
+**SIGNOFF FAIL for the top**. The top passes 27 checks, routing, timing,
+DRC, LVS and equivalence among them, and fails two: `ir` (2.82% of drop on
+VDD against 2%, at a clock buffer in the channel between the two bank
+pairs, which one M5 supply pair 7.7 um away feeds) and `electrical` (19
+pins over the 320 ps slew limit at FF, up to 344.4 ps, all loads of one
+66-load net north of lane 0). Run 23's routing violations are gone with
+their cause. See Release 1.1 below and `runs/top_last_misses.rst`.
 
-**RTL freeze: commit `f14807c`.** Both levels of runs 13 to 23 are built
+**RTL freeze: commit `f14807c`.** Both levels of runs 13 to 27 are built
 from it: three lanes, banks of two `fakeram_256x64`, the register file's
 registered read decode and the lane's 32-bit table buses. From here an RTL
 change needs a reason from a report, a review finding or a failing test,
 and names it in its commit.
 
-The figures below are run 23's (release 1.0, commit `b9b3f08`, every stage
+The figures below are run 24's (release 1.1, commit `529dbe1`, every stage
 on eight threads and the top's detailed routing on seven) unless the
 source names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lane, routed, sign-off timing | setup and hold >= 0 | +13.8 ps at SS, +6.8 ps at FF | lane sign-off, runs 13 and 23 |
-| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/txs_lane.toml`, runs 13 and 23 |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, `routing` and `electrical` failed (not signed off) | `signoff run signoff/linnet_txs.toml`, run 23 |
-| Top, routed, sign-off timing | setup and hold >= 0 | setup +7.5 ps at SS, hold +2.8 ps at FF | sign-off `slack`, run 23 |
-| Top, flat timing across the lanes | setup and hold >= 0 | PASS at SS and FF in both modes | `scripts/check_flat_timing.sh`, run 23 |
-| Top, global route | no overflow | 0 overflow, 27.9% of the resources | run 23 |
-| Top, detailed routing | no markers | 0 after 9 passes, 3 h 32 min on seven threads | run 23 |
-| Top, routing rules | clean | 4 violations: supply-via stack against `coef_data[20]` at (154.15, 75.30) um (FAIL) | sign-off `routing`, run 23 |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate, run 13); top 1.26% VDD, 1.36% VSS | sign-off `ir`, run 23 |
-| Slew | 320 ps | no pin over, either level | sign-off `electrical`, run 23 |
-| Power | reported | lane 15.0 mW, top 71.4 mW with its lanes, on the sign-off's simulated workload; estimates, the SRAM views being typical only | sign-off `power`, run 23 |
-| DRC, LVS | clean | lane clean; top deck clean on 50 of 248 windows (the tool's sample); LVS clean as the tool runs it for ASAP7 (metal traced to the cells' pins, no device extraction) | sign-off `drc`, `lvs`, run 23 |
-| Hold buffers at the top | well under 2,000 | 7,295, 4,378 of them on `core_clk` scan inputs (not met) | `scripts/hold_buffers.tcl`, run 23 |
+| Lane, routed, sign-off timing | setup and hold >= 0 | +13.8 ps at SS, +6.8 ps at FF | lane sign-off, runs 13 and 24 |
+| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/txs_lane.toml`, runs 13 and 24 |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, `ir` and `electrical` failed (not signed off) | `signoff run signoff/linnet_txs.toml`, run 24 |
+| Top, routed, sign-off timing | setup and hold >= 0 | setup +6.0 ps at SS, hold +3.0 ps at FF | sign-off `slack`, run 24 |
+| Top, flat timing across the lanes | setup and hold >= 0 | PASS at SS and FF in both modes | `scripts/check_flat_timing.sh`, run 24 |
+| Top, global route | no overflow | 0 overflow, 27.8% of the resources | run 24 |
+| Top, detailed routing | no markers | 0 after 9 passes, 2 h 49 min on seven threads | run 24 |
+| Top, routing rules | clean | clean (run 23's four violations fixed at their cause) | sign-off `routing`, run 24 |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate, run 13); top 2.82% VDD (FAIL), 1.89% VSS | sign-off `ir`, run 24 |
+| Slew | 320 ps | lane: none over; top: 19 pins over at FF, worst 344.4 ps, one 66-load net (FAIL) | sign-off `electrical`, run 24 |
+| Power | reported | lane 15.0 mW, top 71.4 mW with its lanes, on the sign-off's simulated workload; estimates, the SRAM views being typical only | sign-off `power`, run 24 |
+| DRC, LVS | clean | lane clean; top deck clean on 50 of 248 windows (the tool's sample); LVS clean as the tool runs it for ASAP7 (metal traced to the cells' pins, no device extraction) | sign-off `drc`, `lvs`, run 24 |
+| Hold buffers at the top | well under 2,000 | 7,578, 4,381 of them on `core_clk` scan inputs (not met); 1,519 at global route with the trial switches of `aed0db0` (run 27, not yet signed off) | `scripts/hold_buffers.tcl`, runs 24 and 27 |
 | Die area | at most 23,300 um2 | 22,861 um2 (302.4 x 75.6 um) | `flow/linnet_txs/config.mk` |
 | Starting utilization | 54% | 54.6% (lanes counted by their contents) | `scripts/check_floorplan.tcl`, run 16's placement |
 | Aspect | 4:1 | 4.0 | `flow/linnet_txs/config.mk` |
-| Signal layers | M1 to M7 | M2 to M7, lane M2 to M5; no top wire over a lane | `scripts/check_floorplan.tcl` on run 23's routed top |
+| Signal layers | M1 to M7 | M2 to M7, lane M2 to M5; no top wire over a lane | `scripts/check_floorplan.tcl` on run 24's routed top |
 | SLVT share | at most 25% | 13.5% of 51,546 cells over all levels | `scripts/check_floorplan.tcl`, run 16 |
 | Throughput, eight 16x16 candidates | 768 cycles with three lanes | 768 cycles (516 with four lanes) | bench `+test=workload`, `bench_block_cycles`; `scripts/check_four_lanes.sh` |
 | Bank read to both sums | 13 cycles | 12 | `scripts/check_latency.sh` |
@@ -66,43 +67,53 @@ source names another run.
 | Records against the C model | bit for bit | every case record, every bench run | bench `+test=case` |
 | Coverage | 90% of lines and branches | 100% and 100% (lane) | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, lane 28 of 30 and 18 of 20 | `signoff run --only mutants`, `runs/mutants.rst` |
-| Control outputs after reset | never unknown | none unknown on the RTL; the netlist run fails (open) | `scripts/check_xprop.sh`, run 23 |
-| Scan shift, every chain | passes | 8 chains of 647 flops on the routed top, 2 on the lane | `scripts/check_scan_shift.sh`, run 23 |
+| Control outputs after reset | never unknown | none unknown on the RTL; the netlist run fails (open) | `scripts/check_xprop.sh`, run 24 |
+| Scan shift, every chain | passes | 8 chains of 647 flops on the routed top, 2 on the lane | `scripts/check_scan_shift.sh`, run 24 |
 | Broadcast registers | clone where needed | one copy keeps 434 ps or more to every lane, no clone | `runs/broadcast_clones.rst`, run 16 |
-| `make signoff` from a clean checkout | within five hours | 4 h 39 min 19 s (run 23), 4 h 22 min 36 s (run 22) | `runs/top_last_misses.rst` |
+| `make signoff` from a clean checkout | within five hours | 3 h 41 min 30 s (run 24), 4 h 39 min 19 s (run 23) | `runs/top_last_misses.rst` |
 
 Closed: the three-lane RTL (frozen), its specification, interface, review
 round and integration notes, the bench with the 768-cycle sustained run,
 back-pressure and register-timing checks, the four-lane bench, the lane
-re-hardened and signed off (again from a clean checkout in run 23), the
+re-hardened and signed off (again from a clean checkout in run 24), the
 top's floorplan for three lanes (54.6% at 4:1, every lane's pins facing
 the spine), global route with no overflow, detailed routing with no
-marker, the timing ECO stage (which now times as sign-off does: hold
-+2.8 ps at FF), the banks' supply grid (IR 1.36% against 2%), slew, GDS,
-DRC and LVS, flat timing, scan shift and the floorplan check on the
-routed top, the broadcast record, `make handoff` with SPEF at each corner,
-and `make signoff` from a clean checkout within five hours.
+marker, the top's routing rules (run 23's four violations fixed at their
+cause: the M5 edge pins now keep off the M5 supply pairs' columns, so the
+grid generator keeps every rail's via stack), the timing ECO stage (which
+times as sign-off does: hold +3.0 ps at FF), GDS, DRC and LVS, flat
+timing, scan shift and the floorplan check on the routed top, the
+broadcast record, `make handoff` with SPEF at each corner, and
+`make signoff` from a clean checkout within five hours.
 
 Open (`signoff/pending` lists the netlist four-state item):
 
-- Top routing rules: four violations (one V3 cut-spacing, three M3
-  end-of-line keep-out) between the VSS via stack that
-  `flow/common/supply_vias.tcl` adds after detailed routing, at x 154.116
-  um on the VSS rail at y 75.33 um, and the wire of `coef_data[20]`. The
-  power grid generator drops that stack beside the north-edge pins
-  (PDN-0195), and the ECO stage puts it back where the router did not see
-  it. Adding it in the flow's `POST_PDN_TCL` hook, before placement and
-  routing, is the fix; it is not yet run.
-- The pending slew row of release 1.0 had no pin to hold in runs 22 and
-  23 and so failed the `electrical` check; it has left `signoff/pending`
-  since the release commit. Run 21's miss (7 pins up to 322.7 ps at FF, on
-  one 53-load net that global route estimated at 217.8 ps) depends on how
-  that net is routed; splitting such nets before routing is not built.
-- Hold buffers: 7,295 at the top, against the plan's aim of well under
-  2,000. Earlier figures of 810 to 905 were read from the repair's own
-  count, which wraps. Most (4,378) feed scan inputs between `core_clk`
-  registers on different branches of the tree: the chains are stitched by
-  location before the tree and not again after it.
+- Top IR drop, VDD 2.82% against 2% (run 24; run 23 read 1.26% on a grid
+  that is the same). The worst node is a `BUFx12f` clock buffer at
+  (161.8, 38.9) um in the 14 um channel between the two bank pairs, whose
+  rows get supply only from the block grid's M5 pair 7.7 um west, over
+  the M2 followpins; run 23's worst node was in the same channel. With the
+  block grid's M5 pairs every 5.4 um in place of 10.8 um, sign-off's
+  supply script read 1.00% on VDD and 1.39% on VSS on run 24's tree
+  database (3.13% and 2.11% with run 24's grid). Not yet in the flow; to
+  be judged at global route, since it doubles the M2-to-M5 via stacks.
+- Top slew: 19 pins over 320 ps at FF (12 at SS and TT), worst 344.4 ps,
+  all loads of `net3485`, a `BUFx10` with 66 loads spread over 29 x 25 um
+  north of lane 0, as in run 21 (`net3455`, 53 loads). The repair on the
+  global routes reads such nets well under the limit; the ECO already
+  gives the buffer its fastest flavour. Splitting such nets before routing
+  is not built.
+- Hold buffers: 7,578 at the top (run 24), against the plan's aim of well
+  under 2,000; 4,381 feed `core_clk` scan inputs between flops on
+  different leaves of the tree, 991 `cfg_clk` data inputs (120 ps of hold
+  uncertainty met with `BUFx2`), 549 memory pins and 363 output ports.
+  Two trial switches of commit `aed0db0`, off by default, stitch the
+  chains again leaf by leaf after the tree (`TXS_SCAN_RESTITCH=1`) and
+  free the R delay cells for the tree step's hold repair
+  (`TXS_HOLD_DELAY_CELLS=1`). Together they gave 1,519 hold buffers at
+  global route with no overflow, setup +12.1 ps and hold +10.0 ps, and
+  scan shift passes on that database (run 27, `runs/top_hold_buffers.rst`).
+  They have not been through detailed routing to the end or sign-off.
 - The four-state check on the netlists fails: two lane accumulators without
   a reset (`u_rate.rate`, `u_dist.distortion`) keep an unknown in
   four-state simulation, because synthesis folds their clear into logic of
@@ -112,43 +123,47 @@ Open (`signoff/pending` lists the netlist four-state item):
   a reset. Gating the scan_out buffers with `scan_en` would give a defined
   0 and is not yet built.
 - 18 `BUFx12f` clock buffers of the cost tables' gated branches sit side by
-  side north of lane 0 and make the router's slowest spot (run 23's last
-  markers were there); spreading them changes the tree and was not run.
+  side north of lane 0 and make the router's slowest spot; spreading them
+  changes the tree and was not run.
 - The scan shift simulation has no delays, so it proves order and polarity,
   not shift timing.
 - The cost tables sit in the open rows north of lane 0, not in the spine's
   south band as the plan has them (`runs/top_three_lanes.rst` gives the
   measured reason).
 - A route ECO that splits a long net by a buffer on the routed top was
-  tried once and stopped in its first detailed-route pass, to keep runs 22
-  and 23 within memory; its outcome is unknown.
+  tried once and stopped in its first detailed-route pass; its outcome is
+  unknown.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `b9b3f08`. One `make signoff` from a clean checkout
-of it (run 23, 2026-12-25, seven cores) took 4 h 39 min 19 s and gave:
+Release 1.1 is commit `529dbe1`. One `make signoff` from a clean checkout
+of it (run 24, 2026-12-25, eight cores) took 3 h 41 min 30 s and gave:
 
 | Level | Verdict | Checks |
 |---|---|---|
 | `txs_lane` | SIGNOFF PASS | 27 passed; `lock` N/A (no locked copy beside a fresh clone), the rest N/A as in run 13 |
-| `linnet_txs` | SIGNOFF FAIL | 27 passed; failed `routing` (4 violations, supply-via stack against `coef_data[20]`) and `electrical` (the slew row in `signoff/pending` had nothing to hold); `lock` N/A as above |
+| `linnet_txs` | SIGNOFF FAIL | 27 passed; failed `ir` (VDD 2.82% against 2%) and `electrical` (slew, 19 pins at FF up to 344.4 ps on one net); `lock` N/A as above |
 | Project checks | 8 passed, 2 failed | failed: the top's sign-off and the netlist four-state check |
 
 Items in `signoff/pending` at the release commit:
 
-- `linnet_txs:electrical:slew/*`: written from run 21 (7 pins up to
-  322.7 ps at FF on one 53-load net); run 23 has no pin over 320 ps, so
-  the row itself failed. It has since left `signoff/pending`.
 - `xprop_netlist`: the netlist four-state check, 668 errors on the routed
   netlist (`scan_out[6:0]`) and unknown accumulator bits in the lanes'
   synthesized netlists, as listed under Open.
 
-The design is not signed off at this release. Commits after `b9b3f08`
-change only documents, run records, `runs/signoff.csv`, the new counting
-script `scripts/hold_buffers.tcl`, the layout picture and
-`signoff/pending`; the flow, constraints and RTL are the release's. The
-hand-off views of `make handoff` were built from run 23's databases in
-that run.
+The IR and slew misses are not in `signoff/pending`; each is listed under
+Open with its figure and cause. The design is not signed off at this
+release. Commits after `529dbe1` change documents, run records,
+`runs/signoff.csv` (written by a second sign-off run of the top with
+`--record` on run 24's databases), the layout picture, and add the two
+trial switches of commit `aed0db0`, which are off by default, so that the
+flow of every stage is the release's. The hand-off views of `make
+handoff` were built from run 24's databases in that run.
+
+Release 1.0 (commit `b9b3f08`, run 23, 4 h 39 min 19 s) had the lane
+signed off and the top failing `routing` (four violations at a supply-via
+stack added after routing) and `electrical` (a stale pending slew row);
+`runs/top_last_misses.rst` keeps its record.
 
 ## Building and testing
 
@@ -186,8 +201,9 @@ rebuilds both levels from the sources to GDS and runs `scripts/signoff.sh`,
 which runs the sign-off command on each level and the project's own checks
 (latency, four-state on the RTL and on the netlists, scan shift on the
 routed databases, flat timing, floorplan on the placed and the routed
-databases). From a clean checkout it took 4 h 39 min 19 s on seven cores
-(run 23).
+databases). From a clean checkout it took 3 h 41 min 30 s on eight cores
+(run 24). The tree step's trial switches are make variables:
+`make top-cts TXS_SCAN_RESTITCH=1 TXS_HOLD_DELAY_CELLS=1`.
 
 ## Layout
 
