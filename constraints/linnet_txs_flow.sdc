@@ -16,6 +16,13 @@ unset_case_analysis [get_ports scan_en]
 # mode's sign-off, and hold stays in, for the repair.
 set_false_path -setup -from [get_ports scan_en]
 
+# Trial, off unless TXS_MAX_FANOUT is set: the flow's repairs split every
+# net of more loads than this (run 24's slew miss was one buffer's 66
+# loads, run 21's one buffer's 53).
+if {[info exists ::env(TXS_MAX_FANOUT)]} {
+  set_max_fanout $::env(TXS_MAX_FANOUT) [current_design]
+}
+
 # The lockup latch on chain 0 passes data from cfg_clk to core_clk only while
 # the chains shift, at the shift mode's rates. With the functional clocks it
 # shows a 270 ps hold miss that no mode has, so the flow leaves it out.

@@ -38,6 +38,8 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 25     linnet_txs  global route         +1.3      0          +10.0    21        n/a    not read     ``top_hold_buffers.rst``
 26     linnet_txs  global route         +12.5     0          +7.8     0         n/a    3,899 um2    ``top_hold_buffers.rst``
 27     linnet_txs  detailed route [c]   +12.1     0          +10.0    0         2,335  3,799 um2    ``top_hold_buffers.rst``
+28     linnet_txs  global route         +9.9      0          +10.0    0         n/a    3,810 um2    ``top_last_misses.rst``
+29     linnet_txs  global route         +8.1      0          +10.0    0         n/a    3,797 um2    ``top_last_misses.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -107,4 +109,11 @@ global router's total. [c] Run 27's detailed routing ran beside run 24's
 final steps and was stopped in its fourth pass; its passes had read
 11,732, 2,773 and 2,335 markers (run 24: 11,255, 2,370 and 1,934), and its
 DRC column counts the third.
+
+Runs 28 and 29 are top-only builds from synthesis of commit ``1ad5e8d``'s
+sources on the routed lane's views, taken to global route with the trial
+switches ``TXS_M5_PITCH=5.4``, ``TXS_SCAN_RESTITCH=1`` and
+``TXS_HOLD_DELAY_CELLS=1``, and in run 29 ``TXS_MAX_FANOUT=40`` as well;
+their WNS and hold are the flow's after repair on the global routes, their
+cell area the standard cells' without taps and fillers.
 

@@ -1,5 +1,5 @@
-Top: run 21's last three sign-off misses, and runs 22 to 24
-===========================================================
+Top: run 21's last three sign-off misses, and runs 22 to 24, 28 and 29
+======================================================================
 
 Run 21 left three items open at the top (``runs/top_detailed_route.rst``):
 hold -0.4 ps at FF on one scan-in endpoint, slew up to 322.7 ps at FF on
@@ -354,3 +354,43 @@ buffers of global route and the cells that they moved. The second puts a pair 5.
 flow yet: it doubles the M2-to-M5 stacks, which take M3 and M4 tracks,
 and it moves the columns that the edge pins avoid; it is to be judged at
 global route first.
+
+Runs 28 and 29: the fixes together, at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more trial switches, off by default, carry the fixes named above:
+``TXS_M5_PITCH`` sets the block grid's M5 pair pitch
+(``flow/linnet_txs/pdn.tcl``), and the top's edge pins avoid the columns
+at that pitch (``flow/linnet_txs/floorplan.tcl``); ``TXS_MAX_FANOUT`` puts
+a ``set_max_fanout`` on the design in the flow's SDC only
+(``constraints/linnet_txs_flow.sdc``; sign-off reads the func and shift
+files), so that the repairs at placement and after split every net of
+more loads. Runs 28 and 29 are top-only builds from synthesis of the
+current sources on the routed lane's views, each in a folder of its own
+on seven threads, taken to global route with ``TXS_M5_PITCH=5.4``,
+``TXS_SCAN_RESTITCH=1`` and ``TXS_HOLD_DELAY_CELLS=1``, and run 29 also
+with ``TXS_MAX_FANOUT=40``:
+
+===========================================  ==========  ==========  ==========
+Figure at global route                       run 24      run 28      run 29
+===========================================  ==========  ==========  ==========
+PDN-0195 (stacks dropped by the generator)   none        none        none
+Overflow                                     0           0           0
+Usage of the routing resources               27.79%      27.25%      27.45%
+Wire length                                  292,549 um  283,196 um  286,116 um
+Setup / hold after the repair                +10.5 /     +9.9 /      +8.1 /
+                                             +5.4 ps     +10.0 ps    +10.0 ps
+Hold buffers                                 7,578       1,532       1,481
+Standard-cell area (no taps or fillers)      4,182 um2   3,810 um2   3,797 um2
+Signal nets over 40 loads                    not read    158         0
+Largest signal fanout                        89 (routed) 81          40
+===========================================  ==========  ==========  ==========
+
+Run 24's fanout figures are read on its routed database, the others on
+the global-route databases. The grid's effect on the drop was judged on
+run 24's tree database above (1.00% and 1.39%); runs 28 and 29 have no
+sign-off powers of their own, since sign-off maps power by instance name.
+Whether the fanout cap keeps the routed slew under 320 ps, and whether
+detailed routing converges with the denser M5 grid, is known only after
+a routed run; none of the four switches is in a signed-off run yet.
+

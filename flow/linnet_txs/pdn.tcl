@@ -32,7 +32,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name block -pins {M8 M9}
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# Trial, off unless TXS_M5_PITCH is set: the M5 pairs' pitch in um (run
+# 24's worst drop was in the channel between the bank pairs, which one
+# pair crosses; pairs every 5.4 um read 1.00% there on its tree database).
+set m5_pitch [expr {[info exists ::env(TXS_M5_PITCH)] ? $::env(TXS_M5_PITCH) : 10.8}]
+add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 2.7
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 12.78 -offset 5.244
 add_pdn_stripe -grid block -layer M7 -width 0.288 -spacing 0.16 -pitch 2.7 -offset 1.08
 add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
