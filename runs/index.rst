@@ -110,7 +110,7 @@ final steps and was stopped in its fourth pass; its passes had read
 11,732, 2,773 and 2,335 markers (run 24: 11,255, 2,370 and 1,934), and its
 DRC column counts the third.
 
-Runs 28 and 29 are top-only builds from synthesis of commit ``1ad5e8d``'s
+Runs 28 and 29 are top-only builds from synthesis of commit ``08e4998``'s
 sources on the routed lane's views, taken to global route with the trial
 switches ``TXS_M5_PITCH=5.4``, ``TXS_SCAN_RESTITCH=1`` and
 ``TXS_HOLD_DELAY_CELLS=1``, and in run 29 ``TXS_MAX_FANOUT=40`` as well;

@@ -97,12 +97,18 @@ Open (`signoff/pending` lists the netlist four-state item):
   supply script read 1.00% on VDD and 1.39% on VSS on run 24's tree
   database (3.13% and 2.11% with run 24's grid). Not yet in the flow; to
   be judged at global route, since it doubles the M2-to-M5 via stacks.
+  It is the trial switch `TXS_M5_PITCH=5.4` of commit `08e4998` (off by
+  default); with it the top routed globally with no overflow (runs 28 and
+  29, `runs/top_last_misses.rst`).
 - Top slew: 19 pins over 320 ps at FF (12 at SS and TT), worst 344.4 ps,
   all loads of `net3485`, a `BUFx10` with 66 loads spread over 29 x 25 um
   north of lane 0, as in run 21 (`net3455`, 53 loads). The repair on the
   global routes reads such nets well under the limit; the ECO already
-  gives the buffer its fastest flavour. Splitting such nets before routing
-  is not built.
+  gives the buffer its fastest flavour. The trial switch
+  `TXS_MAX_FANOUT=40` of commit `08e4998` (off by default) caps every
+  signal net at 40 loads in the flow's repairs; at global route it left
+  no net over 40 with no overflow and setup +8.1 ps (run 29). Its routed
+  slew is not yet known.
 - Hold buffers: 7,578 at the top (run 24), against the plan's aim of well
   under 2,000; 4,381 feed `core_clk` scan inputs between flops on
   different leaves of the tree, 991 `cfg_clk` data inputs (120 ps of hold
@@ -113,7 +119,9 @@ Open (`signoff/pending` lists the netlist four-state item):
   (`TXS_HOLD_DELAY_CELLS=1`). Together they gave 1,519 hold buffers at
   global route with no overflow, setup +12.1 ps and hold +10.0 ps, and
   scan shift passes on that database (run 27, `runs/top_hold_buffers.rst`).
-  They have not been through detailed routing to the end or sign-off.
+  They have not been through detailed routing to the end or sign-off;
+  run 27's detailed routing was stopped in its fourth pass (2,335 markers
+  after the third, run 24 1,934).
 - The four-state check on the netlists fails: two lane accumulators without
   a reset (`u_rate.rate`, `u_dist.distortion`) keep an unknown in
   four-state simulation, because synthesis folds their clear into logic of
@@ -155,9 +163,9 @@ The IR and slew misses are not in `signoff/pending`; each is listed under
 Open with its figure and cause. The design is not signed off at this
 release. Commits after `529dbe1` change documents, run records,
 `runs/signoff.csv` (written by a second sign-off run of the top with
-`--record` on run 24's databases), the layout picture, and add the two
-trial switches of commit `aed0db0`, which are off by default, so that the
-flow of every stage is the release's. The hand-off views of `make
+`--record` on run 24's databases), the layout picture, and add four
+trial switches (commits `aed0db0` and `08e4998`), which are off by
+default, so that the flow of every stage is the release's. The hand-off views of `make
 handoff` were built from run 24's databases in that run.
 
 Release 1.0 (commit `b9b3f08`, run 23, 4 h 39 min 19 s) had the lane
@@ -202,8 +210,10 @@ which runs the sign-off command on each level and the project's own checks
 (latency, four-state on the RTL and on the netlists, scan shift on the
 routed databases, flat timing, floorplan on the placed and the routed
 databases). From a clean checkout it took 3 h 41 min 30 s on eight cores
-(run 24). The tree step's trial switches are make variables:
-`make top-cts TXS_SCAN_RESTITCH=1 TXS_HOLD_DELAY_CELLS=1`.
+(run 24). Four trial switches, all off by default and none yet in a
+signed-off run, are make variables for every stage:
+`make signoff TXS_M5_PITCH=5.4 TXS_SCAN_RESTITCH=1 TXS_HOLD_DELAY_CELLS=1 TXS_MAX_FANOUT=40`
+builds the configuration of run 29.
 
 ## Layout
 
