@@ -67,3 +67,8 @@ export POST_CTS_TCL = $(TXS_FLOW)/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TXS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# The top's trial switches of the tree step (flow/common/cts_post.tcl) stay
+# off in the lane, whatever make's command line sets.
+override export TXS_SCAN_RESTITCH = 0
+override export TXS_HOLD_DELAY_CELLS = 0

@@ -213,7 +213,8 @@ databases). From a clean checkout it took 3 h 41 min 30 s on eight cores
 (run 24). Four trial switches, all off by default and none yet in a
 signed-off run, are make variables for every stage:
 `make signoff TXS_M5_PITCH=5.4 TXS_SCAN_RESTITCH=1 TXS_HOLD_DELAY_CELLS=1 TXS_MAX_FANOUT=40`
-builds the configuration of run 29.
+builds the configuration of run 29 at the top; the lane's configuration
+keeps the tree step's switches off.
 
 ## Layout
 
