@@ -39,7 +39,7 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 26     linnet_txs  global route         +12.5     0          +7.8     0         n/a    3,899 um2    ``top_hold_buffers.rst``
 27     linnet_txs  detailed route [c]   +12.1     0          +10.0    0         2,335  3,799 um2    ``top_hold_buffers.rst``
 28     linnet_txs  global route         +9.9      0          +10.0    0         n/a    3,810 um2    ``top_last_misses.rst``
-29     linnet_txs  global route         +8.1      0          +10.0    0         n/a    3,797 um2    ``top_last_misses.rst``
+29     linnet_txs  detailed route [d]   +8.1      0          +10.0    0         3,278  3,797 um2    ``top_last_misses.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -115,5 +115,5 @@ sources on the routed lane's views, taken to global route with the trial
 switches ``TXS_M5_PITCH=5.4``, ``TXS_SCAN_RESTITCH=1`` and
 ``TXS_HOLD_DELAY_CELLS=1``, and in run 29 ``TXS_MAX_FANOUT=40`` as well;
 their WNS and hold are the flow's after repair on the global routes, their
-cell area the standard cells' without taps and fillers.
-
+cell area the standard cells' without taps and fillers. [d] Run 29's detailed routing was stopped in its third
+pass; its DRC column counts the markers of its second (first 12,732).

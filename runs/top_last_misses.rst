@@ -390,7 +390,10 @@ Run 24's fanout figures are read on its routed database, the others on
 the global-route databases. The grid's effect on the drop was judged on
 run 24's tree database above (1.00% and 1.39%); runs 28 and 29 have no
 sign-off powers of their own, since sign-off maps power by instance name.
-Whether the fanout cap keeps the routed slew under 320 ps, and whether
-detailed routing converges with the denser M5 grid, is known only after
-a routed run; none of the four switches is in a signed-off run yet.
+Run 29's detailed routing (seven threads) was started beside the last
+checks and stopped in its third pass: its first two passes read 12,732
+and 3,278 markers, against run 24's 11,255 and 2,370 and run 27's 11,732
+and 2,773. Whether it converges, and whether the fanout cap keeps the
+routed slew under 320 ps, is known only after a routed run; none of the
+four switches is in a signed-off run yet.
 
