@@ -16,10 +16,10 @@ unset_case_analysis [get_ports scan_en]
 # mode's sign-off, and hold stays in, for the repair.
 set_false_path -setup -from [get_ports scan_en]
 
-# Trial, off unless TXS_MAX_FANOUT is set: the flow's repairs split every
-# net of more loads than this (run 24's slew miss was one buffer's 66
-# loads, run 21's one buffer's 53).
-if {[info exists ::env(TXS_MAX_FANOUT)]} {
+# The flow's repairs split every net of more loads than TXS_MAX_FANOUT (40
+# by default in flow/linnet_txs/config.mk; 0 leaves it out). Run 24's slew
+# miss was one buffer's 66 loads, run 21's one buffer's 53.
+if {[info exists ::env(TXS_MAX_FANOUT)] && $::env(TXS_MAX_FANOUT) > 0} {
   set_max_fanout $::env(TXS_MAX_FANOUT) [current_design]
 }
 

@@ -153,8 +153,9 @@ if {[info exists ::env(MACRO_CLOCK_MAX_WIRE)]} {
 global_connect
 
 # Scan chains by leaf
-# Trial, off unless TXS_SCAN_RESTITCH is 1: the chains are stitched again
-# leaf by leaf before the hold repair (flow/common/scan_restitch.tcl).
+# With TXS_SCAN_RESTITCH at 1 (the top's default, flow/linnet_txs/config.mk)
+# the chains are stitched again leaf by leaf before the hold repair
+# (flow/common/scan_restitch.tcl).
 if {[info exists ::env(TXS_SCAN_RESTITCH)] && $::env(TXS_SCAN_RESTITCH) == 1} {
   source $::env(TXS_FLOW)/common/scan_restitch.tcl
 }
@@ -169,7 +170,7 @@ estimate_parasitics -placement
 # The top's clock gates leave their branches 40 to 70 ps behind the free
 # registers, and the scan-in and bank input paths across that skew need more
 # hold buffers than the default cap of 20% of the instances.
-# Trial, off unless TXS_HOLD_DELAY_CELLS is 1: the R flavour's delay cells
+# With TXS_HOLD_DELAY_CELLS at 1 (the top's default): the R flavour's delay cells
 # (HB1xp67 to HB4xp67, barred with the other xp cells by the flow's
 # don't-use list) are freed for this repair, so that a hold miss of 120 ps
 # (cfg_clk's hold uncertainty) takes a few cells instead of ten BUFx2.

@@ -31,6 +31,20 @@ export GDS_ALLOW_EMPTY = fake.*
 # The lanes' layout comes from the lane's routed GDS.
 export ADDITIONAL_GDS = $(TXS_ROOT)/build/flow/txs_lane/results/asap7/txs_lane/base/6_final.gds
 
+# Closure settings
+# Set after release 1.1 from runs 25 to 29, each read at placement or
+# global route: the chains are stitched again leaf by leaf after the tree
+# (TXS_SCAN_RESTITCH), the R flavour's delay cells serve the tree step's
+# hold repair (TXS_HOLD_DELAY_CELLS), the block grid's M5 pairs stand every
+# 5.4 um (TXS_M5_PITCH; release 1.1 had 10.8) and the flow splits every
+# net of more than 40 loads (TXS_MAX_FANOUT; 0 leaves the limit out). Each
+# can be set on make's command line; 0, 0, 10.8 and 0 build release 1.1's
+# flow. The lane's configuration keeps the first two at 0.
+export TXS_SCAN_RESTITCH ?= 1
+export TXS_HOLD_DELAY_CELLS ?= 1
+export TXS_M5_PITCH ?= 5.4
+export TXS_MAX_FANOUT ?= 40
+
 # Synthesis
 # The lane is read from its Liberty view and stays a black box, so its own
 # sources and memory wrappers are left out.

@@ -132,15 +132,15 @@ foreach row [$block getRows] {
 #
 # No M5 pin stands on the column of one of the block grid's M5 supply
 # pairs (pdn.tcl: a VSS and a VDD strap of 0.12 um, 0.072 um apart, a pair
-# every 10.8 um from 2.7 um east of the core's west edge), nor within
+# every TXS_M5_PITCH um from 2.7 um east of the core's west edge), nor within
 # 0.2 um of it. The power grid generator drops the via stack from a
 # stripe to the outer row's rail where a pin lies beside it (PDN-0195,
 # run 23: the north rail between the bank pairs, x 150.6 to 162.4 um, then
 # had no path to VSS, and the stack added after routing met coef_data[20]'s
 # wires in four places).
-# The pitch follows pdn.tcl's trial switch TXS_M5_PITCH.
+# The pitch follows pdn.tcl's TXS_M5_PITCH (config.mk).
 set core_left [microns [$core xMin]]
-set m5_pitch [expr {[info exists ::env(TXS_M5_PITCH)] ? $::env(TXS_M5_PITCH) : 10.8}]
+set m5_pitch $::env(TXS_M5_PITCH)
 set m5_supply_columns {}
 for {set strap [expr {$core_left + 2.7}]} {$strap < $core_right} {set strap [expr {$strap + $m5_pitch}]} {
   lappend m5_supply_columns [list [expr {$strap - 0.06 - 0.2}] [expr {$strap + 0.192 + 0.06 + 0.2}]]

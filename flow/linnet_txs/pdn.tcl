@@ -15,7 +15,8 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Standard cell rows and mesh
-# M5 pairs every 10.8 um and M6 pairs every 12.78 um take under 4% of their layers' tracks.
+# M5 pairs every 5.4 um cover about 6% of M5 (0.312 um a pair), and M6 pairs every
+# 12.78 um under 4% of M6's.
 # The lanes' M5 straps and the routing obstruction over them block the
 # top's M5 there, while M6 runs on across the lanes and lands on their pins.
 #
@@ -32,10 +33,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name block -pins {M8 M9}
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
-# Trial, off unless TXS_M5_PITCH is set: the M5 pairs' pitch in um (run
+# TXS_M5_PITCH is the M5 pairs' pitch in um, 5.4 by default in config.mk (run
 # 24's worst drop was in the channel between the bank pairs, which one
 # pair crosses; pairs every 5.4 um read 1.00% there on its tree database).
-set m5_pitch [expr {[info exists ::env(TXS_M5_PITCH)] ? $::env(TXS_M5_PITCH) : 10.8}]
+set m5_pitch $::env(TXS_M5_PITCH)
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 2.7
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 12.78 -offset 5.244
 add_pdn_stripe -grid block -layer M7 -width 0.288 -spacing 0.16 -pitch 2.7 -offset 1.08
@@ -53,7 +54,7 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Banks
 # Their supply pins are horizontal M4 bars, 0.096 um wide, every 0.768 um
-# across the whole half. The block's M5 pairs, 10.8 um apart, left one
+# across the whole half. The block's M5 pairs, then 10.8 um apart, left one
 # pair over each 16.72 um half, whose single 0.12 um strap gathered the
 # half's 2.5 mW from all the bars (run 21: 2.12% of drop on VDD at
 # u_bank_0.u_high, against 2%). Each half now has three M5 pairs of its own,
