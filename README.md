@@ -31,6 +31,12 @@ pins over the 320 ps slew limit at FF, up to 344.4 ps, all loads of one
 66-load net north of lane 0). Run 23's routing violations are gone with
 their cause. See Release 1.1 below and `runs/top_last_misses.rst`.
 
+Commit `dd08f80`, after the release, turns on by default the four
+settings that runs 25 to 29 judged at global route (chains stitched again
+by leaf after the tree, the R delay cells for the tree step's hold repair,
+M5 supply pairs every 5.4 um, a fanout limit of 40). It has not yet been
+through a whole `make signoff`; every figure below is still release 1.1's.
+
 **RTL freeze: commit `f14807c`.** Both levels of runs 13 to 27 are built
 from it: three lanes, banks of two `fakeram_256x64`, the register file's
 registered read decode and the lane's 32-bit table buses. From here an RTL
@@ -210,11 +216,11 @@ which runs the sign-off command on each level and the project's own checks
 (latency, four-state on the RTL and on the netlists, scan shift on the
 routed databases, flat timing, floorplan on the placed and the routed
 databases). From a clean checkout it took 3 h 41 min 30 s on eight cores
-(run 24). Four trial switches, all off by default and none yet in a
-signed-off run, are make variables for every stage:
-`make signoff TXS_M5_PITCH=5.4 TXS_SCAN_RESTITCH=1 TXS_HOLD_DELAY_CELLS=1 TXS_MAX_FANOUT=40`
-builds the configuration of run 29 at the top; the lane's configuration
-keeps the tree step's switches off.
+(run 24). Four closure settings of the top are make variables, on by
+default since commit `dd08f80` (`flow/linnet_txs/config.mk`):
+`make signoff TXS_M5_PITCH=10.8 TXS_SCAN_RESTITCH=0 TXS_HOLD_DELAY_CELLS=0 TXS_MAX_FANOUT=0`
+builds release 1.1's flow; the lane's configuration keeps the tree step's
+two settings off.
 
 ## Layout
 
