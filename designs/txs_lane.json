@@ -6,6 +6,7 @@
   "rtl/txs_lane_walk.sv",
   "rtl/txs_lane_quant.sv",
   "rtl/txs_lane_context.sv",
+  "rtl/txs_lane_clear.sv",
   "rtl/txs_lane_rate.sv",
   "rtl/txs_lane_dist.sv",
   "rtl/txs_lane.sv"

@@ -81,9 +81,17 @@ module txs_lane_dist (
   end
 
   // Stage 9: distortion sum
+  logic [38:0] distortion_operand;
+
+  txs_lane_clear #(.WIDTH(39)) u_clear (
+    .clear   (first_s9),
+    .value   (distortion),
+    .operand (distortion_operand)
+  );
+
   always_ff @(posedge clk) begin
     if (valid_s9)
-      distortion <= (first_s9 ? 39'd0 : distortion) + 39'(square_s9);
+      distortion <= distortion_operand + 39'(square_s9);
   end
 
 endmodule

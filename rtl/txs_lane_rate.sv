@@ -158,9 +158,17 @@ module txs_lane_rate (
   end
 
   // Stage 8: rate sum
+  logic [23:0] rate_operand;
+
+  txs_lane_clear #(.WIDTH(24)) u_clear (
+    .clear   (first_s8),
+    .value   (rate),
+    .operand (rate_operand)
+  );
+
   always_ff @(posedge clk) begin
     if (valid_s8)
-      rate <= (first_s8 ? 24'd0 : rate) + 24'(term_s8);
+      rate <= rate_operand + 24'(term_s8);
   end
 
 endmodule
