@@ -9,3 +9,9 @@
 # from the configuration.
 source $::env(TXS_ROOT)/constraints/txs_lane_func.sdc
 unset_case_analysis [get_ports scan_en]
+
+# Each chain leaves through an AND with scan_en, which joins the enable to
+# scan_out through two cells. The enable only changes between modes, and
+# with both port budgets the path cannot fit a core cycle, so setup on it
+# is left to the shift mode's sign-off. Hold stays in for the repair.
+set_false_path -setup -from [get_ports scan_en] -to [get_ports {scan_out[*]}]

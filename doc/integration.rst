@@ -119,7 +119,10 @@ Test
 are stitched by location and balanced within 10%. Each lane carries two
 chain segments, so with three lanes six of the chains pass through a lane
 and two stay in the top. A chain that starts on ``cfg_clk`` flops crosses to
-``core_clk`` through a lockup latch.
+``core_clk`` through a lockup latch. Every chain, in the top and in a lane,
+leaves through an AND with ``scan_en`` ahead of its port buffer, because
+its last flops have no reset. ``scan_out`` is therefore 0 in functional
+mode from power-up, and follows the chain while ``scan_en`` is high.
 
 Views
 -----

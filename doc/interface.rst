@@ -28,7 +28,7 @@ Port                Dir  Width  Clock      Edge, layer         Use
 ``cfg_rst_n``       in   1                 west, M4            register-port reset, active low, asynchronous
 ``scan_en``         in   1                 west, M4            shift enable, 0 in functional mode
 ``scan_in``         in   8                 west, M4            scan chain inputs
-``scan_out``        out  8                 west, M4            scan chain outputs
+``scan_out``        out  8                 west, M4            scan chain outputs, 0 while ``scan_en`` is low
 ==================  ===  =====  =========  ==================  ===============================================
 
 Coefficient port
@@ -249,7 +249,7 @@ Pin                Dir  Width  Use
 ``lane_rst``       in   1      synchronous reset, active high
 ``scan_en``        in   1      shift enable
 ``scan_in``        in   2      two chain segments
-``scan_out``       out  2
+``scan_out``       out  2      chain segment outputs, 0 while ``scan_en`` is low
 ``rd_valid``       in   1      a half word for this lane
 ``rd_data``        in   64     four coefficients, lowest scan index in 15:0
 ``rd_first``       in   1      first half word of the candidate (its highest indices)

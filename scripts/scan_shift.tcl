@@ -18,7 +18,8 @@ if {[info exists ::env(SCAN_LANE_SUMMARY)]} {
   close $file
 }
 
-# Chain elements reached from a net, through buffers and inverters. Each is
+# Chain elements reached from a net, through buffers, inverters and the
+# scan_out gates, which pass their A input while scan_en is high. Each is
 # {kind instance-or-port output-pin inverted}.
 proc chain_successors {start_net} {
   set found {}
@@ -49,6 +50,9 @@ proc chain_successors {start_net} {
       } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
         lappend found [list lane $inst "scan_out\[$bit\]" $inverted]
       } elseif {[regexp {^(BUF|HB)} $master_name] && $pin eq "A"} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend queue [list $next $inverted] }
+      } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} { lappend queue [list $next $inverted] }
       } elseif {[string match INV* $master_name] && $pin eq "A"} {

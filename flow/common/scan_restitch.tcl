@@ -96,7 +96,7 @@ proc scan_stitch::column_order {flops} {
 }
 
 # Take the chains apart: scan inputs, lockup latches, the lanes' scan inputs
-# and the scan_out buffers' inputs, then buffers left without a load.
+# and the scan_out gates' chain inputs, then buffers left without a load.
 proc scan_stitch::unstitch {} {
   variable block
   set scan_nets {}
@@ -124,13 +124,16 @@ proc scan_stitch::unstitch {} {
       }
     }
   }
+  # Each chain's scan_out gate stays, with its scan_en input and the path
+  # to its port, and only its chain input is freed.
   set chain 0
-  while {[set bterm [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
-    set driver [[$bterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set input [[$driver getInst] findITerm A]
-      if {[$input getNet] ne "NULL"} { $input disconnect }
+  while {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {
+    set gate [$block findInst "scan_out_gate_$chain"]
+    if {$gate eq "NULL"} {
+      utl::error FLW 905 "No scan_out_gate_$chain to stitch chain $chain to."
     }
+    set input [$gate findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
     incr chain
   }
   # Buffers that fed only the chains

@@ -154,21 +154,35 @@ proc scan_stitch::run {} {
       set net [output_net $lane "scan_out\[$bit\]" "[$lane getName]_scan_out_$bit"]
     }
 
-    # The port keeps its own net. Its tie cell goes, and a buffer that the
-    # flow put on the port is reused.
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set driver [$out_net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set buffer [$driver getInst]
-      set tied [[$buffer findITerm A] getNet]
-      connect [$buffer findITerm A] $net
-      if {$tied ne "NULL"} { drop_ties $tied }
-    } else {
-      drop_ties $out_net
-      set buffer [add_cell BUFx2 "scan_out_buffer_$chain" $previous]
-      connect [$buffer findITerm A] $net
-      connect [$buffer findITerm Y] $out_net
+    # The chain reaches its port through an AND with scan_en and then the
+    # port's buffer. The chains end on flops without a reset, so the gate
+    # holds scan_out at 0 in functional mode. A gate from an earlier stitch
+    # is kept with whatever the flow put between it and the port.
+    set gate [$block findInst "scan_out_gate_$chain"]
+    if {$gate eq "NULL"} {
+      # The port keeps its own net. Its tie cell goes, and a buffer that
+      # the flow put on the port is reused.
+      set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+      set driver [$out_net getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set buffer [$driver getInst]
+        set tied [[$buffer findITerm A] getNet]
+        if {$tied ne "NULL"} {
+          [$buffer findITerm A] disconnect
+          drop_ties $tied
+        }
+      } else {
+        drop_ties $out_net
+        set buffer [add_cell BUFx2 "scan_out_buffer_$chain" $previous]
+        connect [$buffer findITerm Y] $out_net
+      }
+      # The enable is taken from the last flop's SE pin, which is scan_en
+      # past its port buffer, so the port keeps its single load.
+      set gate [add_cell AND2x2 "scan_out_gate_$chain" $previous]
+      connect [$gate findITerm B] [[$previous findITerm SE] getNet]
+      connect [$buffer findITerm A] [output_net $gate Y "scan_out_gate_${chain}_y"]
     }
+    connect [$gate findITerm A] $net
 
     utl::info FLW 903 "Chain $chain: [expr {$last - $first + 1}] flops[expr {$chain < [llength $segments] ? " and a lane segment" : ""}]."
   }
