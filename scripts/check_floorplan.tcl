@@ -520,12 +520,13 @@ proc next_in_chain {net {depth 0}} {
   # Buffers that repair put on a link, which may also drive functional
   # loads, so every buffer branch is searched. Hold repair on the routed
   # top strings more than eight buffers on some links (run 21). A chain's
-  # scan_out gate passes its A input in shift.
+  # scan_out gate passes the chain in shift.
   if {$depth > 64} { return {} }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set through_gate [expr {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
-    if {[$iterm isInputSignal] && ([regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $through_gate)} {
+    set through [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+    if {[string match scan_out_gate_* [$inst getName]]} { set through 1 }
+    if {[$iterm isInputSignal] && $through} {
       set step [next_in_chain [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
       if {$step ne {}} { return $step }
     }

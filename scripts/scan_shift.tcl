@@ -19,7 +19,7 @@ if {[info exists ::env(SCAN_LANE_SUMMARY)]} {
 }
 
 # Chain elements reached from a net, through buffers, inverters and the
-# scan_out gates, which pass their A input while scan_en is high. Each is
+# scan_out gates, which pass the chain while scan_en is high. Each is
 # {kind instance-or-port output-pin inverted}.
 proc chain_successors {start_net} {
   set found {}
@@ -52,7 +52,7 @@ proc chain_successors {start_net} {
       } elseif {[regexp {^(BUF|HB)} $master_name] && $pin eq "A"} {
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} { lappend queue [list $next $inverted] }
-      } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+      } elseif {[string match scan_out_gate_* [$inst getName]]} {
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} { lappend queue [list $next $inverted] }
       } elseif {[string match INV* $master_name] && $pin eq "A"} {

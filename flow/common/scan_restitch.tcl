@@ -95,6 +95,20 @@ proc scan_stitch::column_order {flops} {
   return $ordered
 }
 
+# Whether a net carries scan_en, straight from its port or through buffers
+proc scan_stitch::from_scan_enable {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
 # Take the chains apart: scan inputs, lockup latches, the lanes' scan inputs
 # and the scan_out gates' chain inputs, then buffers left without a load.
 proc scan_stitch::unstitch {} {
@@ -124,16 +138,25 @@ proc scan_stitch::unstitch {} {
       }
     }
   }
-  # Each chain's scan_out gate stays, with its scan_en input and the path
-  # to its port, and only its chain input is freed.
+  # Each chain's scan_out gate stays, with its enable input and the path to
+  # its port, and only its chain input is freed. The repair swaps the
+  # inputs of an AND, so the chain input is the one that scan_en does not
+  # reach through buffers.
   set chain 0
   while {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {
     set gate [$block findInst "scan_out_gate_$chain"]
     if {$gate eq "NULL"} {
       utl::error FLW 905 "No scan_out_gate_$chain to stitch chain $chain to."
     }
-    set input [$gate findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
+    set chain_inputs {}
+    foreach pin {A B} {
+      set input [$gate findITerm $pin]
+      if {[$input getNet] ne "NULL" && ![from_scan_enable [$input getNet]]} { lappend chain_inputs $input }
+    }
+    if {[llength $chain_inputs] != 1} {
+      utl::error FLW 906 "scan_out_gate_$chain has [llength $chain_inputs] inputs off scan_en, one expected."
+    }
+    [lindex $chain_inputs 0] disconnect
     incr chain
   }
   # Buffers that fed only the chains

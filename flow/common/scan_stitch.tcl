@@ -182,7 +182,17 @@ proc scan_stitch::run {} {
       connect [$gate findITerm B] [[$previous findITerm SE] getNet]
       connect [$buffer findITerm A] [output_net $gate Y "scan_out_gate_${chain}_y"]
     }
-    connect [$gate findITerm A] $net
+
+    # The timing repair may have swapped the gate's inputs, so the chain
+    # takes whichever input is free.
+    set free ""
+    foreach pin {A B} {
+      if {[[$gate findITerm $pin] getNet] eq "NULL"} { set free $pin }
+    }
+    if {$free eq ""} {
+      utl::error FLW 907 "scan_out_gate_$chain has no free input for chain $chain."
+    }
+    connect [$gate findITerm $free] $net
 
     utl::info FLW 903 "Chain $chain: [expr {$last - $first + 1}] flops[expr {$chain < [llength $segments] ? " and a lane segment" : ""}]."
   }
