@@ -240,7 +240,7 @@ Lane partition pins
 -------------------
 
 The lane ``txs_lane`` registers every input at its pins and drives every
-output from a flop. It has 279 pins.
+output but ``scan_out`` from a flop. It has 279 pins.
 
 =================  ===  =====  ===============================================
 Pin                Dir  Width  Use
