@@ -155,7 +155,7 @@ DRC, LVS, crossings, equivalence, power among them) and fails two
 Setup is +6.0 ps at SS and hold +3.0 ps at FF. Also open: the netlist
 four-state check on a routed netlist (its two causes, ungated
 ``scan_out`` and the lane sums' clear, are fixed and the check passes on
-the placed and tree netlists of runs 30 and 31), 7,578 hold
+the placed and tree netlists of runs 31 and 32), 7,578 hold
 buffers at the top against the plan's well under 2,000 (1,519 at global
 route with two trial switches of the tree step, not yet signed off), and
 the scan shift simulation has no delays. Power on the sign-off's workload

@@ -40,8 +40,8 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 27     linnet_txs  detailed route [c]   +12.1     0          +10.0    0         2,335  3,799 um2    ``top_hold_buffers.rst``
 28     linnet_txs  global route         +9.9      0          +10.0    0         n/a    3,810 um2    ``top_last_misses.rst``
 29     linnet_txs  detailed route [d]   +8.1      0          +10.0    0         3,278  3,797 um2    ``top_last_misses.rst``
-30     txs_lane    global placement     -1.1      -1.8       -4.3     not run   n/a    1,453 um2    ``xprop_netlist.rst``
-31     linnet_txs  clock tree [e]       -285.2    -32,734    -346.8   not run   n/a    3,669 um2    ``xprop_netlist.rst``
+31     txs_lane    global placement     -1.1      -1.8       -4.3     not run   n/a    1,453 um2    ``xprop_netlist.rst``
+32     linnet_txs  clock tree [e]       -285.2    -32,734    -346.8   not run   n/a    3,669 um2    ``xprop_netlist.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -120,10 +120,10 @@ their WNS and hold are the flow's after repair on the global routes, their
 cell area the standard cells' without taps and fillers. [d] Run 29's detailed routing was stopped in its third
 pass; its DRC column counts the markers of its second (first 12,732).
 
-Runs 30 and 31 are the fixes of the netlist four-state check, on the RTL
+Runs 31 and 32 are the fixes of the netlist four-state check, on the RTL
 and flow of the commit that adds their record, six threads a stage.
-Run 30 places the lane; run 31 takes the top through the tree on views
-of run 30's placed lane. [e] Those views carry no clock latency, so the
-tree hangs the lanes' clock pins about 490 ps late, and run 31's WNS and
+Run 31 places the lane; run 32 takes the top through the tree on views
+of run 31's placed lane. [e] Those views carry no clock latency, so the
+tree hangs the lanes' clock pins about 490 ps late, and run 32's WNS and
 hold are not figures of the design. Its cell area is the standard cells'
 without taps and fillers.

@@ -1,4 +1,4 @@
-Netlist four-state check (runs 30 and 31)
+Netlist four-state check (runs 31 and 32)
 =========================================
 
 ``scripts/check_xprop.sh --netlist`` runs the four-state reset check on
@@ -75,7 +75,7 @@ Netlists (top, lane)                           Before                           
 synthesized top of run 24, synthesized lane    FAIL, 2 errors (record 0 unknown)    PASS
 placed top, placed lane                        FAIL, 668 errors (``scan_out``)      PASS
 placed top with the gates, lane before fix     FAIL, 2 errors (record 0 unknown)
-top after the tree (run 31), placed lane       n/a                                  PASS
+top after the tree (run 32), placed lane       n/a                                  PASS
 routed top and lane of run 24                  FAIL, 668 errors                     not run
 =============================================  ===================================  ==========
 
@@ -88,10 +88,10 @@ the tree, the floorplan check and the early sign-off of both placed
 levels pass. The top placed with +9.9 ps of setup (+11.8 ps at
 ``dd08f80``).
 
-Run 30 is the lane placed on this flow. Its worst setup path, -1.1 ps with
+Run 31 is the lane placed on this flow. Its worst setup path, -1.1 ps with
 ideal clocks, is the quant multiplier (``u_quant.product_s4``), which ABC
 mapped differently once the lane's netlist changed (+11.7 ps at ``dd08f80``).
-Run 31 takes the top through the tree on views of the placed lane, which
+Run 32 takes the top through the tree on views of the placed lane, which
 carry no clock latency. The lanes' clock pins were hung about 490 ps
 after the decision unit's registers, so the lane-to-decision paths fail
 setup by up to 334 ps and the hold repair stops at -347 ps. We read these

@@ -73,7 +73,7 @@ source names another run.
 | Records against the C model | bit for bit | every case record, every bench run | bench `+test=case` |
 | Coverage | 90% of lines and branches | 100% and 100% (lane) | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, lane 28 of 30 and 18 of 20 | `signoff run --only mutants`, `runs/mutants.rst` |
-| Control outputs after reset | never unknown | none unknown on the RTL; the netlist run fails on run 24's routed netlists and passes on the synthesized, placed and tree netlists since runs 30 and 31 (routed not yet run) | `scripts/check_xprop.sh`, runs 24, 30 and 31 |
+| Control outputs after reset | never unknown | none unknown on the RTL; the netlist run fails on run 24's routed netlists and passes on the synthesized, placed and tree netlists since runs 31 and 32 (routed not yet run) | `scripts/check_xprop.sh`, runs 24, 31 and 32 |
 | Scan shift, every chain | passes | 8 chains of 647 flops on the routed top, 2 on the lane | `scripts/check_scan_shift.sh`, run 24 |
 | Broadcast registers | clone where needed | one copy keeps 434 ps or more to every lane, no clone | `runs/broadcast_clones.rst`, run 16 |
 | `make signoff` from a clean checkout | within five hours | 3 h 41 min 30 s (run 24), 4 h 39 min 19 s (run 23) | `runs/top_last_misses.rst` |
@@ -134,7 +134,7 @@ Open (`signoff/pending` lists the netlist four-state item):
   keeps as its own level so that ABC no longer folds the clear into logic
   of the form `Q & ~Q`, and every chain leaves through an AND with
   `scan_en`, so `scan_out` is 0 in functional mode. The check passes on
-  the synthesized, placed and tree netlists (runs 30 and 31,
+  the synthesized, placed and tree netlists (runs 31 and 32,
   `runs/xprop_netlist.rst`), and has not yet run on a routed netlist. The
   lane changes with it and must be routed and signed off again.
 - 18 `BUFx12f` clock buffers of the cost tables' gated branches sit side by
