@@ -42,6 +42,8 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 29     linnet_txs  detailed route [d]   +8.1      0          +10.0    0         3,278  3,797 um2    ``top_last_misses.rst``
 31     txs_lane    global placement     -1.1      -1.8       -4.3     not run   n/a    1,453 um2    ``xprop_netlist.rst``
 32     linnet_txs  clock tree [e]       -285.2    -32,734    -346.8   not run   n/a    3,669 um2    ``xprop_netlist.rst``
+33     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0      1,497 um2    ``xprop_netlist.rst``
+33     linnet_txs  global route         +8.8      0          +10.0    0         n/a    3,821 um2    ``xprop_netlist.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -127,3 +129,8 @@ of run 31's placed lane. [e] Those views carry no clock latency, so the
 tree hangs the lanes' clock pins about 490 ps late, and run 32's WNS and
 hold are not figures of the design. Its cell area is the standard cells'
 without taps and fillers.
+
+Run 33 builds commit ``637448b`` in a clean clone, eight threads a stage
+on seven cores: the lane to GDS and its whole sign-off (the sign-off's
+figures), then the top to global route on the routed lane's views (the
+flow's figures after repair; cell area as for runs 26 to 29).

@@ -14,15 +14,15 @@ linnet_txs,synth_cells,18819
 linnet_txs,timed_endpoints,22972
 linnet_txs,wire_length_um,242802
 txs_lane,bench_block_cycles,768
-txs_lane,cell_area_um2,1525.59
+txs_lane,cell_area_um2,1497.07
 txs_lane,core_area_um2,3024.36
 txs_lane,die_area_um2,3085.36
 txs_lane,excepted_endpoints,0
 txs_lane,exceptions,2
-txs_lane,hold_slack_ns,0.006834
+txs_lane,hold_slack_ns,0.006672
 txs_lane,period_ns,1
-txs_lane,power_mw,15.0179
-txs_lane,setup_slack_ns,0.01376
-txs_lane,synth_cells,10903
-txs_lane,timed_endpoints,5752
-txs_lane,wire_length_um,51215
+txs_lane,power_mw,15.0098
+txs_lane,setup_slack_ns,0.00912
+txs_lane,synth_cells,10618
+txs_lane,timed_endpoints,5750
+txs_lane,wire_length_um,48715.7

@@ -1,5 +1,5 @@
-Netlist four-state check (runs 31 and 32)
-=========================================
+Netlist four-state check (runs 31 to 33)
+=======================================
 
 ``scripts/check_xprop.sh --netlist`` runs the four-state reset check on
 the netlists of both levels. Release 1.1 left it failing for two causes
@@ -99,3 +99,39 @@ as an effect of the placed views, because the failing paths start at the
 lanes' clock pins, which neither fix touches. The lane is not yet routed
 and the top not yet routed on it, so the routed netlist check, sign-off
 timing and the ``electrical`` check of the gated ports were not run.
+
+Run 33: the lane routed and signed off, the top at global route
+---------------------------------------------------------------
+
+Run 33 builds commit ``637448b`` in a clean clone on seven cores (eight
+threads a stage): the lane to GDS and its views from the routed database,
+the lane's whole sign-off, and the top from synthesis to global route on
+those views. The lane passes every check but ``record``, whose figures it
+moves, as expected for a changed netlist::
+
+   FAIL  record       13 of 15 items passed, 0 s
+           fail synth_cells: 10618, recorded as 10903 (within 218)
+           fail wire_length_um: 48716, recorded as 51215 (within 1.02e+03)
+   SIGNOFF FAIL txs_lane (not signed off): 26 passed; failed: record
+
+The placed lane's -1.1 ps is gone after the tree and routing. On the
+routed top's netlist of global route and the routed lane, the netlist
+four-state check passes, and so does scan shift through all eight chains.
+
+==========================================  =================  ==============
+Figure                                      run 30 (dd08f80)   run 33
+==========================================  =================  ==============
+Lane setup / hold at sign-off               +6.8 / ... [1]     +9.1 / +6.7 ps
+Lane cells after synthesis                  10,903             10,618
+Lane wire length                            51,215 um          48,716 um
+Top overflow at global route                0                  0
+Top setup / hold after global route         +8.1 / +10.0 ps    +8.8 / +10.0 ps
+Top hold buffers at global route            1,481              1,624
+Top standard-cell area at global route      3,797 um2          3,821 um2
+Netlist four-state check                    668 errors [2]     PASS
+Scan shift, eight chains                    PASS               PASS
+==========================================  =================  ==============
+
+Before the lane's figures can pass ``record``, a whole run of the new
+lane must write them with ``--record``. The top has not been routed on
+this lane.
