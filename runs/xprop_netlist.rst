@@ -114,24 +114,28 @@ moves, as expected for a changed netlist::
            fail wire_length_um: 48716, recorded as 51215 (within 1.02e+03)
    SIGNOFF FAIL txs_lane (not signed off): 26 passed; failed: record
 
-The placed lane's -1.1 ps is gone after the tree and routing. On the
-routed top's netlist of global route and the routed lane, the netlist
-four-state check passes, and so does scan shift through all eight chains.
+The placed lane's -1.1 ps is gone after the tree and routing. With the
+top's netlist at global route and the routed lane's netlist, the netlist
+four-state check passes, and scan shift passes through all eight chains
+of the top's global-route database.
 
 ==========================================  =================  ==============
-Figure                                      run 30 (dd08f80)   run 33
+Figure                                      before             run 33
 ==========================================  =================  ==============
-Lane setup / hold at sign-off               +6.8 / ... [1]     +9.1 / +6.7 ps
+Lane setup / hold at sign-off               +13.8 / +6.8 ps    +9.1 / +6.7 ps
 Lane cells after synthesis                  10,903             10,618
 Lane wire length                            51,215 um          48,716 um
 Top overflow at global route                0                  0
 Top setup / hold after global route         +8.1 / +10.0 ps    +8.8 / +10.0 ps
 Top hold buffers at global route            1,481              1,624
 Top standard-cell area at global route      3,797 um2          3,821 um2
-Netlist four-state check                    668 errors [2]     PASS
+Netlist four-state check                    668 errors         PASS
 Scan shift, eight chains                    PASS               PASS
 ==========================================  =================  ==============
 
-Before the lane's figures can pass ``record``, a whole run of the new
-lane must write them with ``--record``. The top has not been routed on
-this lane.
+A second whole sign-off of run 33's lane with ``--record`` wrote its
+figures to ``runs/signoff.csv`` and gave SIGNOFF PASS (26 passed, the
+rest N/A). The "before" column holds the lane of runs 24 and 30, the top
+of run 30 at global route (``dd08f80``, the same figures as run 29) and
+run 24's routed netlists for the four-state check. The top has not been
+routed on the new lane.
