@@ -116,10 +116,13 @@ export PRE_FINAL_REPORT_TCL = $(TXS_LEVEL_DIR)/final_pre.tcl
 # detailed router's first pass met 10,977 markers in place of 14,155 and
 # its fifth 101 in place of 383.
 export TXS_GRT_ADJUST = M2 0.5 M3 0.4
-# Detailed routing stops after ten passes. Run 20's reached 22 markers in
-# its sixth pass and 17 in its seventh and eighth, eight minutes a pass on
-# one busy thread; the stock limit of 64 passes would have taken it past
-# a working day. Markers left at the limit stay in the sign-off's DRC.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Detailed routing stops after twenty passes. Run 20's reached 22 markers
+# in its sixth pass and 17 in its seventh and eighth, eight minutes a pass
+# on one busy thread; the stock limit of 64 passes would have taken it past
+# a working day. Run 30, on the grid with M5 pairs every 5.4 um, still had
+# 6 markers after ten passes (its last three read 44, 37 and 6 in 12, 8
+# and 7 minutes), which sign-off reads as two shorts. Markers left at the
+# limit stay in the sign-off's DRC.
+export DETAILED_ROUTE_END_ITERATION = 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
