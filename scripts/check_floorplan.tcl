@@ -475,15 +475,15 @@ foreach inst [$block getInsts] {
 check {[llength $scan_flops] > 0 && $plain_flops == 0} \
   "[llength $scan_flops] scan flops, $plain_flops plain flops left"
 
-# The flow buffers the enable, so each SE net is followed back through
-# buffers to the port's net.
+# The flow buffers the enable, and its hold repair may add delay cells
+# (HB), so each SE net is followed back through both to the port's net.
 proc enable_source {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return $net }
     set net [[$driver findITerm A] getNet]
   }
   return $net
@@ -494,7 +494,7 @@ set off_enable 0
 foreach flop $scan_flops {
   if {[enable_source [[$flop findITerm SE] getNet]] ne $scan_enable} { incr off_enable }
 }
-check {$off_enable == 0} "every scan flop takes scan_en on SE, through buffers only ($off_enable do not)"
+check {$off_enable == 0} "every scan flop takes scan_en on SE, through buffers and delay cells only ($off_enable do not)"
 
 # Chains, once stitched: walk from each scan_in pin, through SI pins,
 # lockup latches and lane segments, to the scan_out pin of the same number
