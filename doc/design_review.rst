@@ -236,8 +236,9 @@ routing to convergence).
        worst at a bank half, not at a lane. With three M5 pairs of the
        banks' own over each half, run 23's sign-off reads 1.26% on VDD and
        1.36% on VSS (passes); run 24's reads 2.82% on VDD (fails), worst in
-       the channel between the bank pairs, which one block M5 pair feeds
-       (``runs/top_last_misses.rst``).
+       the channel between the bank pairs, which one block M5 pair feeds.
+       With the block's M5 pairs every 5.4 um, run 30's reads 0.88% on
+       VDD and 0.99% on VSS (passes, ``runs/top_last_misses.rst``).
    * - 13
      - A lane of about 84 x 36.7 um with its 342 pins on one short edge.
        M5 runs vertically, so the pins go on M4 and fill about 47% of that

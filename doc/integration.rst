@@ -58,7 +58,9 @@ memories' power rests on typical-only views. The top of run 23 (release
 1.26% on VDD and 1.36% on VSS, within its 2%; run 21, without them, read
 2.12% and 2.07%. The top of run 24 (release 1.1), on the same grid, reads
 2.82% on VDD (over its 2%) and 1.89% on VSS, worst at a clock buffer in
-the channel between the bank pairs, which one M5 pair feeds (open). The analysis feeds the block's M9 straps as ideal
+the channel between the bank pairs, which one M5 pair fed. With the
+block's M5 pairs every 5.4 um the top of run 30 reads 0.88% on VDD and
+0.99% on VSS. The analysis feeds the block's M9 straps as ideal
 sources, so the chip's own drop up to the block's M8 and M9 supply pins
 comes on top of these figures.
 
@@ -129,35 +131,32 @@ Views
 
 The hand-off views (GDS, LEF, Liberty at the slow, typical and fast
 corners, the scan netlist, SPEF and the SDC of each mode) are built by the
-Makefile from the routed database. The views of run 24's routed top and
-routed lane (release 1.1) are built by ``make handoff``; the top is not
+Makefile from the routed database. The views of run 30's routed top and
+routed lane are built by ``make handoff``; the top is not
 signed off (see Open), so they are delivered as views of an unsigned
 block.
 
 Open
 ----
 
-The block is not signed off, although the lane is (runs 13, 23 and 24,
-SIGNOFF PASS). Release 1.1 (commit ``529dbe1``, run 24) routes the top
-with no detailed-route marker and no routing-rule violation; its whole
-sign-off passes 27 checks (timing at every corner in both modes, routing,
-DRC, LVS, crossings, equivalence, power among them) and fails two
-(SIGNOFF FAIL):
+The block is not signed off, although the lane is (runs 13, 23, 24 and
+30, SIGNOFF PASS). Run 30 (commit ``dd08f80``) is the last whole
+``make signoff``. Its top meets timing at every corner in both modes
+(setup +15.6 ps at SS, hold +3.5 ps at FF), IR drop (0.88% on VDD, 0.99%
+on VSS) and slew (no pin over 320 ps), with 1,481 hold buffers, and
+fails three checks (SIGNOFF FAIL):
 
-* IR: 2.82% of drop on VDD against the top's 2% (1.89% on VSS), worst at
-  a clock buffer at (161.8, 38.9) um in the channel between the two bank
-  pairs, whose rows one M5 supply pair 7.7 um away feeds. M5 pairs every
-  5.4 um read 1.00% and 1.39% in a trial on the tree database; not yet in
-  the flow.
-* Electrical: 19 pins over the 320 ps slew limit at FF (worst 344.4 ps),
-  all loads of one buffer's 66-load net north of lane 0.
+* Routing and LVS: detailed routing stopped at its limit of ten passes
+  with six markers north of lane 0, two of them shorts. The flow now
+  allows twenty passes, not yet run.
+* Record: the figures moved from run 24's, and were recorded again from
+  run 30.
 
-Setup is +6.0 ps at SS and hold +3.0 ps at FF. Also open: the netlist
-four-state check on a routed netlist (its two causes, ungated
-``scan_out`` and the lane sums' clear, are fixed and the check passes on
-the placed and tree netlists of runs 31 and 32), 7,578 hold
-buffers at the top against the plan's well under 2,000 (1,519 at global
-route with two trial switches of the tree step, not yet signed off), and
-the scan shift simulation has no delays. Power on the sign-off's workload
-is 71.4 mW for the top with its lanes and 15.0 mW for one lane (run 24),
-estimates since the SRAM views are typical only.
+The netlist four-state check fails on run 30's routed netlists
+(``scan_out`` unknown after reset). Its two causes are fixed since, and
+the check passes on the global-route netlist of run 33 with its routed
+lane, which also carries the new lane netlist (``txs_lane_clear``) and
+the AND on each chain's ``scan_out``. The scan shift simulation has no
+delays. Power on the sign-off's workload is 71.3 mW for the top with its
+lanes and 15.0 mW for one lane (run 30), estimates since the SRAM views
+are typical only.

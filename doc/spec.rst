@@ -542,7 +542,7 @@ power uses followpins and straps on M5, M6 and M7:
 Layer   Width (um)  Pitch (um)  Use
 ======  ==========  ==========  ==============================================================
 M1, M2  0.018       row         followpins
-M5      0.12        10.8        pairs across the followpins, stopped at each lane
+M5      0.12        5.4         pairs across the followpins, stopped at each lane
 M5      0.12        5.4         three pairs over each bank half, across its M4 supply bars
 M6      0.288       12.78       pairs joining M5 and the lanes' M5 supply pins
 M7      0.288       2.7         straps joining M6 to M8, over the lanes as well as the spine
@@ -562,8 +562,9 @@ its M4 bars. Each half now has three M5 pairs of its own, 5.4 um apart, in
 the banks' macro grid, joined to the block's M6; run 23 reads 1.26% on
 VDD and 1.36% on VSS (``runs/top_last_misses.rst``). Run 24 reads 2.82%
 on VDD, worst at a clock buffer in the 14 um channel between the bank
-pairs, whose rows get supply only from the block's one M5 pair in it;
-pairs every 5.4 um read 1.00% in a trial on its tree database (open).
+pairs, whose rows got supply only from the block's one M5 pair in it.
+The block's M5 pairs now stand every 5.4 um, and run 30 reads 0.88% on
+VDD and 0.99% on VSS.
 
 The supply analysis puts a block's current on its pins' nodes nearest its
 centre line, so an M6 pair must cross each lane row on that line. The
@@ -621,22 +622,21 @@ arrived 40 to 80 ps after the free registers, and hold repair added 6,478
 buffers, with most of the misses on scan-in and flop data pins. The tree
 therefore delays the free registers' early leaves toward the gated
 branches. The chains are stitched by location after global placement,
-before the tree; stitching them again after the tree so that consecutive
-flops share a branch, as the plan asks, is a trial switch of the tree step
-(``TXS_SCAN_RESTITCH=1``, ``flow/common/scan_restitch.tcl``), off in the
-release flow: with it and the delay cells freed for the tree's hold
-repair, the top held 1,519 hold buffers at global route (run 27,
-``runs/top_hold_buffers.rst``), not yet signed off (open). In run 16 no leaf needed a delay, and the
+before the tree, and stitched again leaf by leaf after it, so that
+consecutive flops mostly share a branch (``flow/common/scan_restitch.tcl``).
+With that and the R delay cells freed for the tree's hold repair, the
+routed top of run 30 holds 1,481 hold buffers, against 7,578 in run 24
+(``runs/top_hold_buffers.rst``, ``runs/top_last_misses.rst``). In run 16 no leaf needed a delay, and the
 registers saw ``core_clk`` at 362.8 to 428.4 ps. The repair's own count
 of its hold buffers wraps, and the figures of 810 to 905 hold buffers once
 given here for runs 16 to 21 were read from it: counted in the database
 (``scripts/hold_buffers.tcl``), run 21's routed top holds 7,011: 6,267
 from the tree step (counted on run 22, which built the same tree again)
-and 744 from global route, against the plan's aim of well under 2,000
-(open). Of these, 4,396 feed the scan inputs (SI) of ``core_clk``
+and 744 from global route, against the plan's aim of well under 2,000.
+Of these, 4,396 feed the scan inputs (SI) of ``core_clk``
 registers, 626 and 20 their data and clock-gate enables, 1,061 ``cfg_clk``
 registers (whose hold uncertainty is 120 ps), 546 macro pins and 362
 output ports, so the skew between the gated branches that consecutive
-chain flops sit on still costs most of them. Run 21's sign-off, after the
-ECO of commit ``0f0f5c5``, reads hold +3.4 ps at FF and setup +6.2 ps at
-SS.
+chain flops sit on costs most of them, which is what the restitch after
+the tree removes. Run 30's sign-off reads hold +3.5 ps at FF and setup
++15.6 ps at SS.

@@ -40,6 +40,7 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 27     linnet_txs  detailed route [c]   +12.1     0          +10.0    0         2,335  3,799 um2    ``top_hold_buffers.rst``
 28     linnet_txs  global route         +9.9      0          +10.0    0         n/a    3,810 um2    ``top_last_misses.rst``
 29     linnet_txs  detailed route [d]   +8.1      0          +10.0    0         3,278  3,797 um2    ``top_last_misses.rst``
+30     linnet_txs  GDS, sign-off        +15.6     0          +3.5     0         6      3,797 um2    ``top_last_misses.rst``
 31     txs_lane    global placement     -1.1      -1.8       -4.3     not run   n/a    1,453 um2    ``xprop_netlist.rst``
 32     linnet_txs  clock tree [e]       -285.2    -32,734    -346.8   not run   n/a    3,669 um2    ``xprop_netlist.rst``
 33     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0      1,497 um2    ``xprop_netlist.rst``
@@ -134,3 +135,8 @@ Run 33 builds commit ``637448b`` in a clean clone, eight threads a stage
 on seven cores: the lane to GDS and its whole sign-off (the sign-off's
 figures), then the top to global route on the routed lane's views (the
 flow's figures after repair; cell area as for runs 26 to 29).
+
+Run 30 is one ``make signoff`` from a clean checkout of commit
+``dd08f80`` on eight cores, with the sign-off's figures; its DRC column
+counts the markers that detailed routing left at its limit of ten passes.
+Its lane is run 24's, built again (sign-off +13.8 ps, +6.8 ps).

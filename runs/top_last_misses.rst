@@ -1,5 +1,5 @@
-Top: run 21's last three sign-off misses, and runs 22 to 24, 28 and 29
-======================================================================
+Top: run 21's last three sign-off misses, and runs 22 to 24 and 28 to 30
+=========================================================================
 
 Run 21 left three items open at the top (``runs/top_detailed_route.rst``):
 hold -0.4 ps at FF on one scan-in endpoint, slew up to 322.7 ps at FF on
@@ -397,3 +397,119 @@ and 2,773. Whether it converges, and whether the fanout cap keeps the
 routed slew under 320 ps, is known only after a routed run; none of the
 four switches is in a signed-off run yet.
 
+
+Run 30: the closure settings in one make signoff
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``dd08f80`` turns on the four settings of runs 25 to 29 by default
+(``flow/linnet_txs/config.mk``): chains stitched again by leaf after the
+tree, the R delay cells for the tree step's hold repair, the block grid's
+M5 pairs every 5.4 um with the edge pins off their columns, and a fanout
+limit of 40 in the flow's SDC. Run 30 is one ``make signoff`` from a clean
+checkout of it on eight cores (``taskset -c 0-7``, every stage on eight
+threads, the top's detailed routing on seven). The lane is built as in
+run 24, since its configuration keeps the tree-step settings off. The
+top repeats run 29 exactly up to global route: no overflow, 286,116 um,
+setup +8.1 ps and hold +10.0 ps, and 1,481 hold buffers (1,423 from the
+tree step, 58 from global route), against run 24's 7,578.
+
+Detailed routing converges more slowly than run 24's, and stopped at the
+flow's limit of ten passes with six markers left:
+
+=====  ========  ========
+Pass   run 24    run 30
+=====  ========  ========
+0      11,255    12,732
+1      2,370     3,278
+2      1,934     2,770
+3      223       755
+4      42        427
+5      11        217
+6      4         156
+7      4         79
+8      0         44
+9                37
+10               6
+=====  ========  ========
+
+The first pass shows where the difference lies: M3 metal spacing 979
+markers against 655, M4 521 against 406 and M5 shorts 148 against 87,
+the layers that the doubled M2-to-M5 via stacks of the denser grid cross
+on every row. Detailed routing took 3 h 35 min against run 24's
+2 h 49 min, and the whole run 4 h 32 min 7 s.
+
+All six markers lie in one spot north of lane 0 (x 51.4 to 52.8 um, y 52.6
+to 62.5 um), among the cost tables' gated clock leaves, the router's
+slowest place since run 19. The ECO stage met setup +15.6 ps and hold
++3.5 ps with 25 swaps. Sign-off of the top::
+
+   FAIL  lvs          6 of 7 items passed, 167 s
+           fail shorts: 2 shorts: _12508_ to clknet_1_0__leaf_u_decision.u_costs.gen_skip_size[1].gen_ctx[6].gen_value[1].clock, _02225_ to _02993_
+   FAIL  routing      3 of 9 items passed, 216 s
+           fail rules/Short/M2: 1 in build/signoff/linnet_txs/routing/violations.txt: _02225_ and _02993_ at 51.381 62.451 um
+           fail rules/Short/M4: 1 in build/signoff/linnet_txs/routing/violations.txt: _12508_ and clknet_1_0__leaf_u_decision.u_costs.gen_skip_size[1].gen_ctx[6].gen_value[1].clock at 52.683 52.572 um
+   FAIL  record       14 of 16 items passed, 0 s
+           fail cell_area_um2: 3797, recorded as 4182.4 (within 83.6)
+           fail wire_length_um: 2.364e+05, recorded as 2.428e+05 (within 4.86e+03)
+   SIGNOFF FAIL linnet_txs (not signed off): 26 passed; failed: routing, lvs, record
+
+Both of run 24's misses are gone with their causes. ``ir`` passes at
+0.88% on VDD (worst at bank half ``u_bank_1.u_low``) and 0.99% on VSS,
+and ``electrical`` passes with no pin over 320 ps (worst 306.8 ps at SS,
+``scan_out_buffer_0/A``). ``record`` fails because the settings moved the
+figures that ``runs/signoff.csv`` held from run 24 (cell area 9% lower),
+and a second sign-off of run 30's top with ``--record`` wrote them. The
+lane signs off (SIGNOFF PASS, 27 checks). Flat timing passes (worst
+setup +11.0 ps at SS, hold +3.5 ps at FF). Two project checks fail. The
+netlist four-state check reads 668 errors (``scan_out``), and its fixes
+came after ``dd08f80`` (``runs/xprop_netlist.rst``). The floorplan check on
+the routed top reads "every scan flop takes scan_en on SE, through
+buffers only (5176 do not)": it followed the enable through ``BUF`` cells
+only, and the tree's hold repair, which may now use delay cells, had put
+``hold5382``, an ``HB4xp67``, on the enable's trunk after its port buffer.
+The check now passes delay cells too. On run 30's routed top it then
+passes, and on a copy with one SE pin moved to ``scan_in[0]`` it fails
+(``runs/checks.rst``).
+
+===========================================  ==============  ==============
+Figure (sign-off unless named)               run 24          run 30
+===========================================  ==============  ==============
+Setup at SS / hold at FF                     +6.0 / +3.0 ps  +15.6 / +3.5 ps
+IR drop, VDD / VSS                           2.82 / 1.89%    0.88 / 0.99%
+Pins over the 320 ps slew limit (FF)         19              0
+Hold buffers (``scripts/hold_buffers.tcl``)  7,578           1,481
+Cell area                                    4,182 um2       3,797 um2
+Wire length                                  242,802 um      236,400 um
+Power (TT, sign-off's workload)              71.4 mW         71.3 mW
+Detailed-route markers left                  0 (9 passes)    6 (10 passes)
+Checks failed                                ir, electrical  routing, lvs,
+                                                             record
+``make signoff`` from a clean checkout       3 h 41 min      4 h 32 min 7 s
+===========================================  ==============  ==============
+
+Commit ``e408fe7`` lets the top's detailed routing run twenty passes. The
+last passes took 7 to 12 minutes each, so the few more that six markers
+need fit within the five hours.
+
+
+One pair in the channel
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 24's worst drop needed a pair near the channel between the bank
+pairs, not a denser grid everywhere. On run 24's tree database, with the
+same method as above (grid drawn again by ``pdngen``, sign-off's supply
+script, run 24's powers), the grid of run 24 with one more M5 pair at
+x 159.5 um, in the middle of the channel, reads:
+
+==============================================  ========  ========
+Grid                                            VDD drop  VSS drop
+==============================================  ========  ========
+run 24's grid (M5 pairs every 10.8 um)          3.13%     2.11%
+M5 pairs every 5.4 um (run 30's grid)           1.00%     1.39%
+run 24's grid and one pair at x 159.5 um        1.00%     1.62%
+==============================================  ========  ========
+
+That pair adds a single column of via stacks, where the denser grid adds
+one between every two pairs of run 24's, so it should keep run 24's
+detailed-route convergence. The north edge pins, which stand over the
+channel, would have to keep clear of its column. It is not in the flow.
