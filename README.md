@@ -61,6 +61,7 @@ what the current commit builds:
   and the check passes on the top's global-route netlist on that lane. The
   top has not been routed on it.
 - `e408fe7` lets the top's detailed routing run twenty passes.
+- `fdfcef4` lets the floorplan check follow `scan_en` through delay cells.
 
 **RTL freeze: commit `f14807c`**, with one change since, named in its
 commit for a failing test: `4a1382d` (the lane sums' cleared operand, for
@@ -121,9 +122,11 @@ Open (`signoff/pending` lists the netlist four-state item):
   (`routing` and `lvs` fail on them). The denser M5 grid doubles the
   M2-to-M5 via stacks, and the router's first pass met more M3 and M4
   spacing markers than run 24's (979 against 655 on M3). `e408fe7` allows
-  twenty passes, not yet run. One M5 pair in the channel between the bank
-  pairs, in place of the denser grid, read 1.00% VDD and 1.62% VSS on run
-  24's tree database with far fewer stacks; it is not in the flow.
+  twenty passes, not yet run; run 30's took 4 h 32 min with ten, and each
+  further pass took 7 to 12 minutes, so the five-hour target has little
+  room. One M5 pair in the channel between the bank pairs, in place of
+  the denser grid, read 1.00% VDD and 1.62% VSS on run 24's tree database
+  with far fewer stacks; it is not in the flow.
 - `record` for the top: written from run 30 by `--record`; a whole run of
   the current commit must land within 2% of it.
 - The netlist four-state check: fixed after `dd08f80` and passing on the
