@@ -32,7 +32,10 @@ the top**, which passes 26 checks and fails three:
 - `record`: the closure settings of `dd08f80` moved the figures that
   `runs/signoff.csv` held from run 24 (cell area 9% lower, wire length
   2.6% lower). A second sign-off of run 30's top with `--record` wrote
-  them.
+  them; it read the same 26 passes and the same two other failures.
+  `runs/signoff.csv` now holds the top's figures from run 30 and the
+  lane's from run 33 (the current lane), each written by `signoff run
+  --record`.
 
 Of the project's own checks, 7 pass and 3 fail in run 30: the top's
 sign-off, the netlist four-state check (fixed since, see below) and the
