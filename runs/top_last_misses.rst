@@ -488,8 +488,14 @@ Checks failed                                ir, electrical  routing, lvs,
 ===========================================  ==============  ==============
 
 Commit ``e408fe7`` lets the top's detailed routing run twenty passes. The
-last passes took 7 to 12 minutes each, so the few more that six markers
-need fit within the five hours.
+last passes took 7 to 12 minutes each, so a few more passes fit within
+the five hours, if narrowly. A ``detailed_route`` started again on run
+30's routed database (``5_2_route.odb``, six threads) began with track
+assignment and a whole first pass, that is a new route of the block, and
+was stopped after five minutes. Mending the six markers on the routed
+database needs an ECO route of the touched nets instead (their wires
+destroyed, an incremental global route, then detailed routing), which is
+not written.
 
 
 One pair in the channel
