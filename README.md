@@ -114,8 +114,8 @@ with the current RTL in run 33), the top's floorplan for three lanes
 (54.6% at 4:1, every lane's pins facing the spine), global route with no
 overflow, the top's IR drop and slew, hold buffers well under 2,000, the
 timing ECO stage (which times as sign-off does), timing at every corner
-in both modes, GDS, the DRC deck on the tool's sample, flat timing, scan shift and the floorplan
-check on the routed top, the broadcast record, `make handoff` with SPEF
+in both modes, GDS, the DRC deck on the tool's sample, flat timing,
+scan shift and the floorplan check on the routed top, the broadcast record, `make handoff` with SPEF
 at each corner, and `make signoff` from a clean checkout within five
 hours.
 
@@ -134,9 +134,9 @@ Open (`signoff/pending` lists the netlist four-state item):
   the current commit must land within 2% of it.
 - The netlist four-state check: fixed after `dd08f80` and passing on the
   global-route netlist of run 33, not yet on a routed top.
-- With the current flow, `scan_out_buffer_0/A` had the worst slew of run
-  30 (306.8 ps at SS, limit 320 ps); the scan gate now drives that wire,
-  and its slew is not yet read on a routed top.
+- `scan_out_buffer_0/A` had run 30's worst slew (306.8 ps at SS, limit
+  320 ps). In the current flow the new scan gate drives that wire, and its
+  slew is not yet read on a routed top.
 - 18 `BUFx12f` clock buffers of the cost tables' gated branches sit side by
   side north of lane 0 and make the router's slowest spot, where run 30's
   six markers are; spreading them changes the tree and was not run.
