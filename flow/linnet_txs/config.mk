@@ -43,6 +43,9 @@ export ADDITIONAL_GDS = $(TXS_ROOT)/build/flow/txs_lane/results/asap7/txs_lane/b
 export TXS_SCAN_RESTITCH ?= 1
 export TXS_HOLD_DELAY_CELLS ?= 1
 export TXS_M5_PITCH ?= 5.4
+# Single M5 pairs besides the grid, by offset from the core's west edge
+# (pdn.tcl); none by default.
+export TXS_M5_EXTRA ?=
 export TXS_MAX_FANOUT ?= 40
 
 # Synthesis

@@ -138,11 +138,16 @@ foreach row [$block getRows] {
 # run 23: the north rail between the bank pairs, x 150.6 to 162.4 um, then
 # had no path to VSS, and the stack added after routing met coef_data[20]'s
 # wires in four places).
-# The pitch follows pdn.tcl's TXS_M5_PITCH (config.mk).
+# The pitch and the single pairs follow pdn.tcl's TXS_M5_PITCH and
+# TXS_M5_EXTRA (config.mk).
 set core_left [microns [$core xMin]]
 set m5_pitch $::env(TXS_M5_PITCH)
 set m5_supply_columns {}
 for {set strap [expr {$core_left + 2.7}]} {$strap < $core_right} {set strap [expr {$strap + $m5_pitch}]} {
+  lappend m5_supply_columns [list [expr {$strap - 0.06 - 0.2}] [expr {$strap + 0.192 + 0.06 + 0.2}]]
+}
+foreach offset $::env(TXS_M5_EXTRA) {
+  set strap [expr {$core_left + $offset}]
   lappend m5_supply_columns [list [expr {$strap - 0.06 - 0.2}] [expr {$strap + 0.192 + 0.06 + 0.2}]]
 }
 place_pins_along [port_names {coef_ready coef_valid coef_data[*]}] north M5 \

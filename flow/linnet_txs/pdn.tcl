@@ -38,6 +38,14 @@ add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 # pair crosses; pairs every 5.4 um read 1.00% there on its tree database).
 set m5_pitch $::env(TXS_M5_PITCH)
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 2.7
+# TXS_M5_EXTRA lists single M5 pairs added to that grid, each by its
+# offset in um from the core's west edge, like the grid's own 2.7 (empty
+# by default). 159.3 puts one in the middle of the channel between the
+# bank pairs, where run 24's drop peaked, on the 10.8 um grid.
+foreach offset $::env(TXS_M5_EXTRA) {
+  add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+    -offset $offset -number_of_straps 1
+}
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 12.78 -offset 5.244
 add_pdn_stripe -grid block -layer M7 -width 0.288 -spacing 0.16 -pitch 2.7 -offset 1.08
 add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
