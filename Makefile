@@ -32,7 +32,7 @@ openroad_batch = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-report lane-image
 .PHONY: lane-cts lane-grt lane-route lane-final
 .PHONY: top-synth top-floorplan top-place top-report top-image top-broadcast
-.PHONY: top-cts top-grt top-route top-eco top-final top-views handoff signoff
+.PHONY: top-cts top-grt top-route top-route-repair top-eco top-final top-views handoff signoff
 .PHONY: check-floorplan place clean-flow
 
 # Lane partition
@@ -123,7 +123,29 @@ top-grt: $(TOP_RESULTS)/4_cts.odb
 		RUN_SCRIPT=$(CURDIR)/flow/linnet_txs/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 top-route: $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route_repair_pins.txt \
+		$(TOP_REPORTS)/5_2_route_repair.rpt
 	$(call orfs,linnet_txs) NUM_CORES=$(TOP_DRT_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Repair of the markers that detailed routing leaves at its pass limit, on
+# the routed database (flow/common/route_repair.tcl), then the fill again.
+# The nets that the markers name lose their wires and are routed again,
+# the rest kept. A round that the router stops on a pin without an access
+# point (DRT-1231) names the pin, and the next round, in a new session,
+# frees that pin's net too; three rounds at most. Not in make signoff:
+# on run 30's routed top the router's first pass went over the whole block
+# again (20 minutes) and turned the six markers into 701 and then 745 and
+# 611, with two DRT-1231 stops on the way (run 35, runs/top_last_misses.rst).
+REPAIR_ROUNDS ?= 3
+top-route-repair:
+	for round in $$(seq $(REPAIR_ROUNDS)); do \
+		$(call orfs,linnet_txs) NUM_CORES=$(TOP_DRT_CORES) run \
+			RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl \
+			RUN_LOG_NAME_STEM=5_2_route_repair_$$round && break; \
+		grep -q "DRT-1231" $(TOP_REPORTS)/5_2_route_repair.rpt || exit 1; \
+		if [ $$round = $(REPAIR_ROUNDS) ]; then exit 1; fi; \
+	done
+	$(call orfs,linnet_txs) NUM_CORES=$(TOP_DRT_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed top (flow/common/eco_timing.tcl): the routed
 # wires are extracted and read at both corners, and setup and hold that

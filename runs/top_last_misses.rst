@@ -519,3 +519,40 @@ That pair adds a single column of via stacks, where the denser grid adds
 one between every two pairs of run 24's, so it should keep run 24's
 detailed-route convergence. The north edge pins, which stand over the
 channel, would have to keep clear of its column. It is not in the flow.
+
+
+Run 35: repair of the last markers on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/route_repair.tcl`` (``make top-route-repair``) reads the
+router's marker report, destroys the wires of every net that a marker
+names and runs ``detailed_route`` again on the routed database, with the
+same pass limit. Run 35 is that step on run 30's ``5_2_route.odb`` and its
+six markers, seven threads on seven cores:
+
+- A first try also freed every net with a pin on a cell within 1.5 um of
+  a marker: 298 nets, many of them the cost tables' gated clock leaves.
+  The router stopped 40% into its first pass with
+  ``[ERROR DRT-1231] Pin u_decision.u_costs.gen_skip_size\[2\].gen_ctx\[9\].gen_value\[0\].value_q\[9\]$_DFF_P_/D does not have access point``,
+  a net it had not been asked to change. Started again in the same
+  session, it carried the stopped pass's markers and ended its first pass
+  at 6,333; it was stopped. The step now frees only the named nets (a
+  margin of 0), and a round that meets DRT-1231 writes the pin to a file
+  and fails, so that the next round starts in a new session from the
+  router's own database.
+- Round 1 (the six markers' nets and the D pin's net, 7 nets): the first
+  pass went over the whole block again (20 minutes, about as much
+  processor time as the first pass of the original route) and left 701
+  markers; 1,899 s in, the second pass stopped on DRT-1231 at
+  ``...gen_ctx\[5\].gen_value\[1\].value_q\[1\]$_DFF_P_/SE``.
+- Round 2 (8 nets): 745 markers after the first pass and 611 after the
+  second, about 20 minutes each. It was stopped in its third pass.
+
+The router does not keep a routed database's wiring where it was not
+asked to change it: each new ``detailed_route`` rips up and routes the
+whole block in its first passes, and the six markers became hundreds that
+take passes of 20 minutes to clear, about as long as the last passes of
+the original route. The step stays out of ``make signoff``; the target
+remains for a block where it pays. Markers left at the pass limit are
+mended by routing to convergence (twenty passes, ``e408fe7``) or at their
+cause, the grid's via stacks (run 36).
