@@ -548,11 +548,12 @@ six markers, seven threads on seven cores:
 - Round 2 (8 nets): 745 markers after the first pass and 611 after the
   second, about 20 minutes each. It was stopped in its third pass.
 
-The router does not keep a routed database's wiring where it was not
-asked to change it: each new ``detailed_route`` rips up and routes the
-whole block in its first passes, and the six markers became hundreds that
-take passes of 20 minutes to clear, about as long as the last passes of
-the original route. The step stays out of ``make signoff``; the target
+Round 2's first two passes took 2 h 14 min and 2 h 08 min of processor
+time (19.5 and 18.7 minutes), against 2 h 03 min and 3 h 38 min for the
+first two passes of run 30's own route: the router works over the whole
+block again, however few nets are bare, and the six markers became
+hundreds that take passes of about 20 minutes each to clear. Whether it
+keeps the other nets' wires as they were was not read. The step stays out of ``make signoff``; the target
 remains for a block where it pays. Markers left at the pass limit are
 mended by routing to convergence (twenty passes, ``e408fe7``) or at their
 cause, the grid's via stacks (run 36).
