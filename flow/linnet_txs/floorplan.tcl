@@ -146,7 +146,7 @@ set m5_supply_columns {}
 for {set strap [expr {$core_left + 2.7}]} {$strap < $core_right} {set strap [expr {$strap + $m5_pitch}]} {
   lappend m5_supply_columns [list [expr {$strap - 0.06 - 0.2}] [expr {$strap + 0.192 + 0.06 + 0.2}]]
 }
-foreach offset $::env(TXS_M5_EXTRA) {
+foreach offset [expr {[info exists ::env(TXS_M5_EXTRA)] ? $::env(TXS_M5_EXTRA) : {}}] {
   set strap [expr {$core_left + $offset}]
   lappend m5_supply_columns [list [expr {$strap - 0.06 - 0.2}] [expr {$strap + 0.192 + 0.06 + 0.2}]]
 }

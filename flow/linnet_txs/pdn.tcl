@@ -42,7 +42,7 @@ add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch
 # offset in um from the core's west edge, like the grid's own 2.7 (empty
 # by default). 159.3 puts one in the middle of the channel between the
 # bank pairs, where run 24's drop peaked, on the 10.8 um grid.
-foreach offset $::env(TXS_M5_EXTRA) {
+foreach offset [expr {[info exists ::env(TXS_M5_EXTRA)] ? $::env(TXS_M5_EXTRA) : {}}] {
   add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
     -offset $offset -number_of_straps 1
 }
