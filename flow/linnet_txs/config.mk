@@ -35,17 +35,24 @@ export ADDITIONAL_GDS = $(TXS_ROOT)/build/flow/txs_lane/results/asap7/txs_lane/b
 # Set after release 1.1 from runs 25 to 29, each read at placement or
 # global route: the chains are stitched again leaf by leaf after the tree
 # (TXS_SCAN_RESTITCH), the R flavour's delay cells serve the tree step's
-# hold repair (TXS_HOLD_DELAY_CELLS), the block grid's M5 pairs stand every
-# 5.4 um (TXS_M5_PITCH; release 1.1 had 10.8) and the flow splits every
-# net of more than 40 loads (TXS_MAX_FANOUT; 0 leaves the limit out). Each
-# can be set on make's command line; 0, 0, 10.8 and 0 build release 1.1's
-# flow. The lane's configuration keeps the first two at 0.
+# hold repair (TXS_HOLD_DELAY_CELLS) and the flow splits every net of more
+# than 40 loads (TXS_MAX_FANOUT; 0 leaves the limit out). The lane's
+# configuration keeps the first two at 0.
+# The block grid's M5 pairs stand every 10.8 um (TXS_M5_PITCH), with one
+# more pair in the channel between the bank pairs (TXS_M5_EXTRA, offsets
+# from the core's west edge), where run 24's drop peaked. Runs 30 and 34
+# had pairs every 5.4 um, whose doubled M2-to-M5 via stacks slowed
+# detailed routing (run 30: 6 markers after ten passes; run 34: 93 after
+# nine, stopped); with the channel pair, run 36's first four passes read
+# 11,595, 2,555, 2,114 and 387 markers against run 34's 12,171, 3,253,
+# 2,692 and 663, and an estimate of the drop on its tree database read
+# 0.88% on VDD and 0.86% on VSS (runs/top_last_misses.rst).
+# Each can be set on make's command line: 0, 0, 10.8, empty and 0 build
+# release 1.1's flow, and 1, 1, 5.4, empty and 40 run 30's.
 export TXS_SCAN_RESTITCH ?= 1
 export TXS_HOLD_DELAY_CELLS ?= 1
-export TXS_M5_PITCH ?= 5.4
-# Single M5 pairs besides the grid, by offset from the core's west edge
-# (pdn.tcl); none by default.
-export TXS_M5_EXTRA ?=
+export TXS_M5_PITCH ?= 10.8
+export TXS_M5_EXTRA ?= 159.3
 export TXS_MAX_FANOUT ?= 40
 
 # Synthesis

@@ -33,15 +33,17 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name block -pins {M8 M9}
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
-# TXS_M5_PITCH is the M5 pairs' pitch in um, 5.4 by default in config.mk (run
-# 24's worst drop was in the channel between the bank pairs, which one
-# pair crosses; pairs every 5.4 um read 1.00% there on its tree database).
+# TXS_M5_PITCH is the M5 pairs' pitch in um, 10.8 by default in config.mk.
+# Run 24's worst drop was in the channel between the bank pairs, which one
+# pair crossed; pairs every 5.4 um read 1.00% there on its tree database
+# (runs 30 and 34 had them), but their via stacks slowed detailed routing,
+# and one more pair in the channel (TXS_M5_EXTRA) now serves instead.
 set m5_pitch $::env(TXS_M5_PITCH)
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 2.7
 # TXS_M5_EXTRA lists single M5 pairs added to that grid, each by its
-# offset in um from the core's west edge, like the grid's own 2.7 (empty
-# by default). 159.3 puts one in the middle of the channel between the
-# bank pairs, where run 24's drop peaked, on the 10.8 um grid.
+# offset in um from the core's west edge, like the grid's own 2.7: by
+# default 159.3, in the middle of the channel between the bank pairs,
+# where run 24's drop peaked, halfway between two pairs of the 10.8 um grid.
 foreach offset [expr {[info exists ::env(TXS_M5_EXTRA)] ? $::env(TXS_M5_EXTRA) : {}}] {
   add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
     -offset $offset -number_of_straps 1
