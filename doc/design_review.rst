@@ -238,7 +238,10 @@ routing to convergence).
        1.36% on VSS (passes); run 24's reads 2.82% on VDD (fails), worst in
        the channel between the bank pairs, which one block M5 pair feeds.
        With the block's M5 pairs every 5.4 um, run 30's reads 0.88% on
-       VDD and 0.99% on VSS (passes, ``runs/top_last_misses.rst``).
+       VDD and 0.99% on VSS (passes, ``runs/top_last_misses.rst``). Those
+       pairs slowed detailed routing; the grid now has pairs every 10.8 um
+       and one in the channel, estimated at 0.88% and 0.86% on run 36's
+       tree database, not yet signed off.
    * - 13
      - A lane of about 84 x 36.7 um with its 342 pins on one short edge.
        M5 runs vertically, so the pins go on M4 and fill about 47% of that

@@ -60,7 +60,9 @@ memories' power rests on typical-only views. The top of run 23 (release
 2.82% on VDD (over its 2%) and 1.89% on VSS, worst at a clock buffer in
 the channel between the bank pairs, which one M5 pair fed. With the
 block's M5 pairs every 5.4 um the top of run 30 reads 0.88% on VDD and
-0.99% on VSS. The analysis feeds the block's M9 straps as ideal
+0.99% on VSS. The current grid has pairs every 10.8 um and one more pair
+in the channel; its drop is an estimate on run 36's tree database (0.88%
+on VDD, 0.86% on VSS) until a routed top is signed off. The analysis feeds the block's M9 straps as ideal
 sources, so the chip's own drop up to the block's M8 and M9 supply pins
 comes on top of these figures.
 

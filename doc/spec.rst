@@ -542,7 +542,8 @@ power uses followpins and straps on M5, M6 and M7:
 Layer   Width (um)  Pitch (um)  Use
 ======  ==========  ==========  ==============================================================
 M1, M2  0.018       row         followpins
-M5      0.12        5.4         pairs across the followpins, stopped at each lane
+M5      0.12        10.8        pairs across the followpins, stopped at each lane,
+                                and one more pair in the channel between the bank pairs
 M5      0.12        5.4         three pairs over each bank half, across its M4 supply bars
 M6      0.288       12.78       pairs joining M5 and the lanes' M5 supply pins
 M7      0.288       2.7         straps joining M6 to M8, over the lanes as well as the spine
@@ -563,8 +564,13 @@ the banks' macro grid, joined to the block's M6; run 23 reads 1.26% on
 VDD and 1.36% on VSS (``runs/top_last_misses.rst``). Run 24 reads 2.82%
 on VDD, worst at a clock buffer in the 14 um channel between the bank
 pairs, whose rows got supply only from the block's one M5 pair in it.
-The block's M5 pairs now stand every 5.4 um, and run 30 reads 0.88% on
-VDD and 0.99% on VSS.
+With the block's M5 pairs every 5.4 um, run 30 reads 0.88% on VDD and
+0.99% on VSS, but their doubled via stacks slowed detailed routing (runs
+30 and 34). The block's pairs are again every 10.8 um, with one more pair
+in the middle of the channel, at 159.3 um from the core's west edge; on
+run 36's tree database an estimate with the sign-off's supply script reads
+0.88% on VDD and 0.86% on VSS. No sign-off of a routed top with this grid
+exists yet.
 
 The supply analysis puts a block's current on its pins' nodes nearest its
 centre line, so an M6 pair must cross each lane row on that line. The

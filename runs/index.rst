@@ -45,6 +45,10 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 32     linnet_txs  clock tree [e]       -285.2    -32,734    -346.8   not run   n/a    3,669 um2    ``xprop_netlist.rst``
 33     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0      1,497 um2    ``xprop_netlist.rst``
 33     linnet_txs  global route         +8.8      0          +10.0    0         n/a    3,821 um2    ``xprop_netlist.rst``
+34     txs_lane    GDS                  +9.1      0          +6.7     0         0      1,497 um2    ``top_last_misses.rst``
+34     linnet_txs  detailed route [f]   +8.8      0          +10.0    0         93     3,821 um2    ``top_last_misses.rst``
+35     linnet_txs  detailed route [g]   n/a       n/a        n/a      0         611    n/a          ``top_last_misses.rst``
+36     linnet_txs  detailed route [f]   +10.3     0          +10.0    0         47     3,790 um2    ``top_last_misses.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -140,3 +144,15 @@ Run 30 is one ``make signoff`` from a clean checkout of commit
 ``dd08f80`` on eight cores, with the sign-off's figures; its DRC column
 counts the markers that detailed routing left at its limit of ten passes.
 Its lane is run 24's, built again (sign-off +13.8 ps, +6.8 ps).
+
+Run 34 is one ``make signoff`` from a clean checkout of commit
+``43f5a0e`` on eight cores. Its lane is run 33's (the same routed netlist
+and DEF), and the lane's figures are run 33's sign-off. [f] Its top's
+detailed routing was stopped in its tenth pass, as was run 36's in a
+later pass; WNS and hold are the flow's after repair on the global
+routes, DRC the markers after the last whole pass, cell area as for runs
+26 to 29. Run 36 builds the top of commit ``c3ef02b`` with the channel
+pair (``TXS_M5_PITCH=10.8 TXS_M5_EXTRA=159.3``) on run 34's lane, seven
+threads a stage. [g] Run 35 routes run 30's routed top again after freeing
+the nets of its six markers (``flow/common/route_repair.tcl``); it was
+stopped in its third pass, and DRC counts the markers after its second.

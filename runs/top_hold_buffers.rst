@@ -80,8 +80,8 @@ Global route wire length                     292,549 um  311,196 um 293,851 um 2
 Setup / hold after the global-route repair   +10.5 /     +1.3 /     +12.5 /    +12.1 /
                                              +5.4 ps     +10.0 ps   +7.8 ps    +10.0 ps
 Hold buffers after global route              7,578       not read   3,670      1,519
-Scan shift (``scripts/check_scan_shift.sh``  not run     not run    PASS       PASS
-on the global-route database)
+Scan shift on the global-route database     not run     not run    PASS       PASS
+(``scripts/check_scan_shift.sh``)
 ===========================================  ==========  =========  =========  =========
 
 Of run 27's 1,519 hold buffers, 1,478 are ``HB4xp67_ASAP7_75t_R``, 40

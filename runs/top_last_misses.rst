@@ -383,7 +383,7 @@ Setup / hold after the repair                +10.5 /     +9.9 /      +8.1 /
 Hold buffers                                 7,578       1,532       1,481
 Standard-cell area (no taps or fillers)      4,182 um2   3,810 um2   3,797 um2
 Signal nets over 40 loads                    not read    158         0
-Largest signal fanout                        89 (routed) 81          40
+Largest signal fanout                        89, routed  81          40
 ===========================================  ==========  ==========  ==========
 
 Run 24's fanout figures are read on its routed database, the others on
@@ -521,6 +521,40 @@ detailed-route convergence. The north edge pins, which stand over the
 channel, would have to keep clear of its column. It is not in the flow.
 
 
+Run 34: make signoff of the current flow, stopped in detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 34 is one ``make signoff`` from a clean checkout of ``43f5a0e`` (the
+four-state fixes, twenty detailed-route passes, the grid of M5 pairs every
+5.4 um) on eight cores (``taskset -c 0-7``), started 2026-12-26 05:00 UTC.
+Its lane is run 33's: the routed netlist and DEF are the same files
+(run 33 signed that lane off with ``--record``). Its top repeats run 33 to
+global route: no overflow, 287,224 um, setup +8.8 ps and hold +10.0 ps
+after repair. Detailed routing then converged more slowly than run 30's:
+
+=====  ========  ============  ===============
+Pass   run 30    run 34        run 34, minutes
+=====  ========  ============  ===============
+0      12,732    12,171        18.4
+1      3,278     3,253         32.4
+2      2,770     2,692         26.6
+3      755       663           27.9
+4      427       418           25.0
+5      217       246           21.4
+6      156       190           19.2
+7      79        155           14.7
+8      44        93            24.8
+9      37        (stopped)     23.7, at 30%
+10     6
+=====  ========  ============  ===============
+
+Pass 9 had reached 30% in 23.7 minutes, 4 h 31 min into the run, when
+the run was stopped: at that pace twenty passes and the sign-off after
+them would have run past the five-hour target. There is no sign-off
+of run 34's top. The grid of pairs every 5.4 um is left for the channel
+pair (run 36).
+
+
 Run 35: repair of the last markers on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -557,3 +591,60 @@ keeps the other nets' wires as they were was not read. The step stays out of ``m
 remains for a block where it pays. Markers left at the pass limit are
 mended by routing to convergence (twenty passes, ``e408fe7``) or at their
 cause, the grid's via stacks (run 36).
+
+
+Run 36: the channel pair in place of the denser grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 36 builds the top of commit ``c3ef02b`` in a clean clone with
+``TXS_M5_PITCH=10.8 TXS_M5_EXTRA=159.3`` on make's command line, the grid
+that commit ``4b7eb80`` makes the default: M5 pairs every 10.8 um as in
+run 24, and one more pair at 159.3 um from the core's west edge, in the
+middle of the channel between the bank pairs. The north pins keep off
+its column. Seven threads on seven cores (``taskset -c 8-14``), beside run
+34; the lane is run 34's, its routed files copied in.
+
+To global route the top took 927 s: no overflow, 286,802 um, setup
++10.3 ps and hold +10.0 ps after repair (run 34: 287,224 um, +8.8 and
++10.0 ps). The floorplan check passes on its placed database (all items,
+among them 296 signal pins on their edge and layer and 54.3% of the core).
+
+Its detailed routing follows run 24's more closely than run 34's:
+
+=====  ========  ========  ========  ===============
+Pass   run 24    run 34    run 36    run 36, minutes
+=====  ========  ========  ========  ===============
+0      11,255    12,171    11,595    17.0
+1      2,370     3,253     2,555     29.2
+2      1,934     2,692     2,114     24.4
+3      223       663       387       28.7
+4      42        418       121       21.1
+5      11        246       104       15.9
+6      4         190       47        15.7
+7      4         155
+8      0         93
+=====  ========  ========  ========  ===============
+
+Run 36 was stopped at the start of its eighth pass, with 47 markers; it
+has no sign-off. It is well ahead of run 34
+but behind run 24. Its report after the fifth pass
+(``5_route_drc.rpt-5.rpt``, 104 markers) puts every marker between x 40
+and 80 um and y 40 and 80 um, 68 of them in the 20 um square at x 40 to
+60 and y 40 to 60: north of lane 0, where the cost tables' gated clock
+leaves and their 18 ``BUFx12f`` buffers stand side by side, the spot of
+run 30's six markers. By type: 33 end-of-line keep-out, 30 metal
+spacing, 14 shorts, 10 cut spacing; by layer: M4 33, M2 24, M3 23, M5 9.
+The grid was the cause of the slower convergence everywhere else; that
+spot is a cause of its own, and spreading those buffers is the next fix
+to judge at the first passes.
+
+Drop. The sign-off's supply script, as it was written for run 24's
+sign-off (the same grid solver, sources and layer resistances, and run
+24's power by instance name), run on run 36's tree database reads 0.88%
+on VDD and 0.86% on VSS, the worst at lane 2's VSS pin. The lanes and the
+banks take 66.4 of the script's 71.4 mW by name; of the top's own cells,
+15,468 of run 36's 24,464 instances match a name of run 24's, so part of
+the top's remaining 5 mW is left out. The earlier trial on run 24's own
+tree database, with the channel pair drawn there again by ``pdngen``,
+read 1.00% and 1.62%. Both are estimates under the 2% limit; the
+sign-off's ``ir`` on a routed top decides.

@@ -1,5 +1,5 @@
 Netlist four-state check (runs 31 to 33)
-=======================================
+========================================
 
 ``scripts/check_xprop.sh --netlist`` runs the four-state reset check on
 the netlists of both levels. Release 1.1 left it failing for two causes

@@ -54,6 +54,24 @@ stitched again by leaf after the tree and the R delay cells for the
 tree's hold repair take the top from 7,578 hold buffers to 1,481. See
 `runs/top_last_misses.rst`.
 
+Run 34, one `make signoff` from a clean checkout of `43f5a0e` (the
+commit with the fixes below), was stopped in detailed routing after
+4 h 31 min: its passes converged more slowly than run 30's (93 markers
+after nine passes against 44), at a pace that would have taken twenty
+passes and the sign-off past the five-hour target. It has no sign-off.
+Its lane is run 33's, file for file. Since `4b7eb80` the top's grid has
+M5 pairs every 10.8 um, as in run 24, and one more pair in the channel
+between the bank pairs, in place of pairs every 5.4 um, whose doubled via
+stacks slowed the router. Run 36 built the top that way to detailed
+routing: 11,595, 2,555, 2,114, 387, 121, 104 and 47 markers in its
+first seven passes (run 34: 12,171, 3,253, 2,692, 663, 418, 246 and
+190), where it was stopped, with every marker of its fifth pass north
+of lane 0 among the cost tables' clock buffers. An estimate of the drop
+on its tree database read 0.88% on VDD and 0.86% on VSS. No whole run of `4b7eb80` has been
+made. A repair of the last markers on the routed database (run 35,
+`make top-route-repair`) routed the whole block again and is not in
+`make signoff`. See `runs/top_last_misses.rst`.
+
 Commits after `dd08f80` change the flow, so run 30's databases are not
 what the current commit builds:
 
@@ -65,11 +83,13 @@ what the current commit builds:
   top has not been routed on it.
 - `e408fe7` lets the top's detailed routing run twenty passes.
 - `fdfcef4` lets the floorplan check follow `scan_en` through delay cells.
+- `4b7eb80` replaces the grid of M5 pairs every 5.4 um by pairs every
+  10.8 um and one pair in the channel (`TXS_M5_PITCH`, `TXS_M5_EXTRA`).
 
 **RTL freeze: commit `f14807c`**, with one change since, named in its
 commit for a failing test: `4a1382d` (the lane sums' cleared operand, for
 the netlist four-state check). Runs 13 to 30 are built from `f14807c`'s
-RTL, run 33 from the current RTL.
+RTL, runs 33, 34 and 36 from the current RTL.
 
 The figures below are run 30's (commit `dd08f80`, every stage on eight
 threads and the top's detailed routing on seven) unless the source names
@@ -104,7 +124,7 @@ another run.
 | Control outputs after reset | never unknown | none unknown on the RTL; run 30's routed netlists fail (668 errors, `scan_out`); with the current RTL and flow the check passes on the top's global-route netlist and the routed lane (run 33) | `scripts/check_xprop.sh`, runs 30 and 33 |
 | Scan shift, every chain | passes | 8 chains of 647 flops on the routed top, 2 on the lane | `scripts/check_scan_shift.sh`, run 30 |
 | Broadcast registers | clone where needed | one copy keeps 434 ps or more to every lane, no clone | `runs/broadcast_clones.rst`, run 16 |
-| `make signoff` from a clean checkout | within five hours | 4 h 32 min 7 s (run 30), 3 h 41 min 30 s (run 24) | `runs/top_last_misses.rst` |
+| `make signoff` from a clean checkout | within five hours | 4 h 32 min 7 s (run 30), 3 h 41 min 30 s (run 24); run 34 stopped in detailed routing at 4 h 31 min | `runs/top_last_misses.rst` |
 
 Closed: the three-lane RTL, its specification, interface, review round
 and integration notes, the bench with the 768-cycle sustained run,
@@ -122,14 +142,20 @@ hours.
 Open (`signoff/pending` lists the netlist four-state item):
 
 - Detailed routing of the top: six markers after ten passes in run 30
-  (`routing` and `lvs` fail on them). The denser M5 grid doubles the
-  M2-to-M5 via stacks, and the router's first pass met more M3 and M4
-  spacing markers than run 24's (979 against 655 on M3). `e408fe7` allows
-  twenty passes, not yet run; run 30's took 4 h 32 min with ten, and each
-  further pass took 7 to 12 minutes, so the five-hour target has little
-  room. One M5 pair in the channel between the bank pairs, in place of
-  the denser grid, read 1.00% VDD and 1.62% VSS on run 24's tree database
-  with far fewer stacks; it is not in the flow.
+  (`routing` and `lvs` fail on them), and run 34, on the same grid, was
+  stopped at 93 markers after nine passes, converging more slowly. The
+  grid of M5 pairs every 5.4 um doubles the M2-to-M5 via stacks (run 30's
+  first pass met 979 M3 spacing markers against run 24's 655). The
+  default is now the 10.8 um grid with one pair in the channel
+  (`4b7eb80`); run 36's detailed routing on it was stopped at
+  47 markers after seven passes, ahead of run 34's but not converged, all
+  of them in the spot north of lane 0 named below. Its IR drop is
+  an estimate until a sign-off `ir` on a routed top, and no whole run of
+  it exists.
+- Repairing markers on the routed database: the router routes the whole
+  block again (run 35: six markers became 701, then 745 and 611 at about
+  20 minutes a pass, with two DRT-1231 stops), so `make top-route-repair`
+  is not in `make signoff`.
 - `record` for the top: written from run 30 by `--record`; a whole run of
   the current commit must land within 2% of it.
 - The netlist four-state check: fixed after `dd08f80` and passing on the
@@ -138,8 +164,10 @@ Open (`signoff/pending` lists the netlist four-state item):
   320 ps). In the current flow the new scan gate drives that wire, and its
   slew is not yet read on a routed top.
 - 18 `BUFx12f` clock buffers of the cost tables' gated branches sit side by
-  side north of lane 0 and make the router's slowest spot, where run 30's
-  six markers are; spreading them changes the tree and was not run.
+  side north of lane 0 and make the router's slowest spot: run 30's six
+  markers and all 104 of run 36's after its fifth pass lie there (68 in
+  the 20 um square at x 40 to 60, y 40 to 60). Spreading them changes the
+  tree and was not run.
 - The scan shift simulation has no delays, so it proves order and polarity,
   not shift timing.
 - The cost tables sit in the open rows north of lane 0, not in the spine's
