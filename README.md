@@ -148,12 +148,12 @@ Open (`signoff/pending` lists the netlist four-state item):
   first pass met 979 M3 spacing markers against run 24's 655). The
   default is now the 10.8 um grid with one pair in the channel
   (`4b7eb80`); run 36's detailed routing on it was stopped at
-  47 markers after seven passes, ahead of run 34's but not converged, all
-  of them in the spot north of lane 0 named below. Its IR drop is
+  47 markers after seven passes, ahead of run 34's but not converged; the
+  104 of its fifth pass all lie in the spot north of lane 0 named below. Its IR drop is
   an estimate until a sign-off `ir` on a routed top, and no whole run of
   it exists.
-- Repairing markers on the routed database: the router routes the whole
-  block again (run 35: six markers became 701, then 745 and 611 at about
+- Repairing markers on the routed database: the router worked over the
+  whole block again (run 35: six markers became 701, then 745 and 611 at about
   20 minutes a pass, with two DRT-1231 stops), so `make top-route-repair`
   is not in `make signoff`.
 - `record` for the top: written from run 30 by `--record`; a whole run of
