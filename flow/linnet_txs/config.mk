@@ -47,13 +47,23 @@ export ADDITIONAL_GDS = $(TXS_ROOT)/build/flow/txs_lane/results/asap7/txs_lane/b
 # 11,595, 2,555, 2,114 and 387 markers against run 34's 12,171, 3,253,
 # 2,692 and 663, and an estimate of the drop on its tree database read
 # 0.88% on VDD and 0.86% on VSS (runs/top_last_misses.rst).
-# Each can be set on make's command line: 0, 0, 10.8, empty and 0 build
-# release 1.1's flow, and 1, 1, 5.4, empty and 40 run 30's.
+# A clock gate whose branch ends in 16 registers or fewer drives them
+# itself, as an ICGx3_L, without the tree builder's cells
+# (TXS_GATE_DIRECT_SINKS, TXS_GATE_DIRECT_MASTER; see
+# flow/linnet_txs/cts_balance.tcl): under the cost tables' 147 gates of 13
+# registers the builder put 588 cells (three BUFx12f and a dummy load
+# each) into the open rows north of lane 0, where runs 30 and 36 left
+# their last routing markers.
+# Each can be set on make's command line: 0, 0, 10.8, empty, 0, 0 and
+# empty build release 1.1's flow, and 1, 1, 5.4, empty, 40, 0 and empty
+# run 30's.
 export TXS_SCAN_RESTITCH ?= 1
 export TXS_HOLD_DELAY_CELLS ?= 1
 export TXS_M5_PITCH ?= 10.8
 export TXS_M5_EXTRA ?= 159.3
 export TXS_MAX_FANOUT ?= 40
+export TXS_GATE_DIRECT_SINKS ?= 16
+export TXS_GATE_DIRECT_MASTER ?= ICGx3_ASAP7_75t_L
 
 # Synthesis
 # The lane is read from its Liberty view and stays a black box, so its own

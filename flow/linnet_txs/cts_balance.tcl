@@ -97,4 +97,91 @@ proc cts_balance::run {} {
     $index [lindex $sorted 0] [lindex $sorted end]]
 }
 
+# Small gated branches drive their registers from the gate
+#
+# The tree builder gives every clock gate's branch an H-tree of its own.
+# For the cost tables' 147 gates of 13 registers each that is a root
+# BUFx12f, two leaf BUFx12f and a dummy load under a gate that can drive
+# its 13 registers itself: 588 cells in the open rows north of lane 0,
+# where runs 30 and 36 met the detailed router's last markers. With
+# TXS_GATE_DIRECT_SINKS at N > 0, a gate whose branch ends in N registers
+# or fewer, through the builder's cells only, drives those registers on
+# its own net, the builder's cells are removed, and the gate becomes
+# TXS_GATE_DIRECT_MASTER. The synthesized ICGx1 alone would leave its
+# registers 76 ps later than the tree did, at 372 ps of clock slew; on
+# run 36's tree database (placement parasitics, SS) the skip tables'
+# registers read a median arrival of 377 ps with the tree, 453 ps from an
+# ICGx1_R, 366 ps from an ICGx2_L (154 ps slew), 350 ps from an ICGx3_L
+# (105 ps) and 342 ps from an ICGx4_L (81 ps); the free registers' median
+# was 369 ps. The balance below and the hold repair in cts_post.tcl see
+# the new arrivals.
+proc cts_balance::collapse_small_gates {limit master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master_name ne "" && $master eq "NULL"} { error "TXS_GATE_DIRECT_MASTER $master_name is not in the libraries" }
+  set collapsed 0
+  set kept 0
+  set removed 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated ""
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set gated [$iterm getNet] }
+    }
+    if {$gated eq ""} continue
+    # The branch below the gate: builder buffers, then register clock pins
+    set buffers {}
+    set leaves {}
+    set plain 1
+    set queue [list $gated]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set load_master [$load getMaster]
+        if {[string match clkbuf_* [$load getName]] || [string match clkload* [$load getName]]} {
+          lappend buffers $load
+          foreach pin [$load getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend queue [$pin getNet] }
+          }
+        } elseif {[$load_master isSequential] && ![$load_master isBlock] \
+                    && ![string match ICG* [$load_master getName]]} {
+          lappend leaves $iterm
+        } else {
+          set plain 0
+        }
+      }
+    }
+    if {!$plain || [llength $buffers] == 0} continue
+    if {[llength $leaves] > $limit} { incr kept; continue }
+    set buffer_nets {}
+    foreach buffer $buffers {
+      foreach pin [$buffer getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend buffer_nets [$pin getNet] }
+      }
+    }
+    foreach iterm $leaves {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    foreach buffer $buffers {
+      odb::dbInst_destroy $buffer
+      incr removed
+    }
+    if {$master ne "NULL"} { $gate swapMaster $master }
+    foreach net $buffer_nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    incr collapsed
+  }
+  puts [format "small gated branches: %d gates drive their registers directly as %s, %d of the builder's cells removed, %d gates over %d registers keep their trees" \
+    $collapsed $master_name $removed $kept $limit]
+}
+
+if {[info exists ::env(TXS_GATE_DIRECT_SINKS)] && $::env(TXS_GATE_DIRECT_SINKS) > 0} {
+  cts_balance::collapse_small_gates $::env(TXS_GATE_DIRECT_SINKS) \
+    [expr {[info exists ::env(TXS_GATE_DIRECT_MASTER)] ? $::env(TXS_GATE_DIRECT_MASTER) : ""}]
+}
 cts_balance::run
