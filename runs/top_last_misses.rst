@@ -630,9 +630,12 @@ has no sign-off. It is well ahead of run 34
 but behind run 24. Its report after the fifth pass
 (``5_route_drc.rpt-5.rpt``, 104 markers) puts every marker between x 40
 and 80 um and y 40 and 80 um, 68 of them in the 20 um square at x 40 to
-60 and y 40 to 60: north of lane 0, where the cost tables' gated clock
-leaves and their 18 ``BUFx12f`` buffers stand side by side, the spot of
-run 30's six markers. By type: 33 end-of-line keep-out, 30 metal
+60 and y 40 to 60: north of lane 0, among the cost tables' gated clock
+branches, the spot of run 30's six markers. (An earlier version of this
+record gave 18 ``BUFx12f`` there; counted by name and place on run 36's
+tree database, that 20 um square holds 127 ``BUFx12f``, 115 of them the
+tree builder's under the cost tables' clock gates, which have 441
+``BUFx12f`` and 147 dummy loads in all; see run 38.) By type: 33 end-of-line keep-out, 30 metal
 spacing, 14 shorts, 10 cut spacing; by layer: M4 33, M2 24, M3 23, M5 9.
 The grid was the cause of the slower convergence everywhere else; that
 spot is a cause of its own, and spreading those buffers is the next fix

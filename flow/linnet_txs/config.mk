@@ -32,37 +32,36 @@ export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(TXS_ROOT)/build/flow/txs_lane/results/asap7/txs_lane/base/6_final.gds
 
 # Closure settings
-# Set after release 1.1 from runs 25 to 29, each read at placement or
-# global route: the chains are stitched again leaf by leaf after the tree
-# (TXS_SCAN_RESTITCH), the R flavour's delay cells serve the tree step's
-# hold repair (TXS_HOLD_DELAY_CELLS) and the flow splits every net of more
-# than 40 loads (TXS_MAX_FANOUT; 0 leaves the limit out). The lane's
-# configuration keeps the first two at 0.
+# Chains stitched again leaf by leaf after the tree (TXS_SCAN_RESTITCH) and
+# the R flavour's delay cells for the tree step's hold repair
+# (TXS_HOLD_DELAY_CELLS) took the top from 7,578 hold buffers to 1,481
+# (run 30), but every run with them (runs 27, 30, 34, 36) routed more
+# slowly than run 24, and runs 30 and 36 left their last markers in one
+# spot among the cost tables north of lane 0, whose scan wire the restitch
+# makes a third longer (16,901 um at placement, 22,380 um after the tree
+# on run 36). Both are off, as in run 24, whose detailed routing reached
+# no marker after nine passes, so the top has run 24's hold buffering.
 # The block grid's M5 pairs stand every 10.8 um (TXS_M5_PITCH), with one
 # more pair in the channel between the bank pairs (TXS_M5_EXTRA, offsets
-# from the core's west edge), where run 24's drop peaked. Runs 30 and 34
-# had pairs every 5.4 um, whose doubled M2-to-M5 via stacks slowed
-# detailed routing (run 30: 6 markers after ten passes; run 34: 93 after
-# nine, stopped); with the channel pair, run 36's first four passes read
-# 11,595, 2,555, 2,114 and 387 markers against run 34's 12,171, 3,253,
-# 2,692 and 663, and an estimate of the drop on its tree database read
-# 0.88% on VDD and 0.86% on VSS (runs/top_last_misses.rst).
-# A clock gate whose branch ends in 16 registers or fewer drives them
-# itself, as an ICGx3_L, without the tree builder's cells
-# (TXS_GATE_DIRECT_SINKS, TXS_GATE_DIRECT_MASTER; see
-# flow/linnet_txs/cts_balance.tcl): under the cost tables' 147 gates of 13
-# registers the builder put 588 cells (three BUFx12f and a dummy load
-# each) into the open rows north of lane 0, where runs 30 and 36 left
-# their last routing markers.
+# from the core's west edge), where run 24's drop peaked at 2.82%; an
+# estimate on run 24's tree database with that pair read 1.00% and 1.62%
+# (runs/top_last_misses.rst). The flow splits every net of more than 40
+# loads (TXS_MAX_FANOUT; 0 leaves the limit out), which took run 24's
+# 66-load net off the slew limit in run 30.
+# TXS_GATE_DIRECT_SINKS at N > 0 lets each clock gate of N registers or
+# fewer drive them itself as TXS_GATE_DIRECT_MASTER, without the tree
+# builder's cells (flow/linnet_txs/cts_balance.tcl); run 38's first
+# routing passes read more markers with it (15,117 and 4,171 against run
+# 36's 11,595 and 2,555), so it is off.
 # Each can be set on make's command line: 0, 0, 10.8, empty, 0, 0 and
-# empty build release 1.1's flow, and 1, 1, 5.4, empty, 40, 0 and empty
-# run 30's.
-export TXS_SCAN_RESTITCH ?= 1
-export TXS_HOLD_DELAY_CELLS ?= 1
+# empty build release 1.1's flow, 1, 1, 5.4, empty, 40, 0 and empty run
+# 30's, and 1, 1, 10.8, 159.3, 40, 0 and empty run 36's.
+export TXS_SCAN_RESTITCH ?= 0
+export TXS_HOLD_DELAY_CELLS ?= 0
 export TXS_M5_PITCH ?= 10.8
 export TXS_M5_EXTRA ?= 159.3
 export TXS_MAX_FANOUT ?= 40
-export TXS_GATE_DIRECT_SINKS ?= 16
+export TXS_GATE_DIRECT_SINKS ?= 0
 export TXS_GATE_DIRECT_MASTER ?= ICGx3_ASAP7_75t_L
 
 # Synthesis
