@@ -158,7 +158,12 @@ top-route-repair:
 # run 21's scan-in hold path as sign-off does (it read it 12 ps better
 # before, with the SDC first: flow/common/eco_timing.tcl), so 3 ps of hold
 # margin is kept; slew 310 ps leaves 10 ps under the sign-off's 320.
-ECO_SETUP_MARGIN ?= 2
+# Setup keeps 10 ps: the flat timing check, which reads the lanes' own
+# netlist and wires, found run 40's worst lane-to-decision path (lane 1's
+# res_eob[3] to u_decision.eob_cost_in_q[0]) at -4.1 ps at SS where the
+# sign-off, on the lanes' timing view, read the top at +2.3 ps with the
+# ECO's 2 ps margin.
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 3
 ECO_SLEW_LIMIT ?= 310
 top-eco: $(TOP_RESULTS)/5_3_fillcell.odb
