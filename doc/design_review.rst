@@ -240,8 +240,8 @@ routing to convergence).
        With the block's M5 pairs every 5.4 um, run 30's reads 0.88% on
        VDD and 0.99% on VSS (passes, ``runs/top_last_misses.rst``). Those
        pairs slowed detailed routing; the grid now has pairs every 10.8 um
-       and one in the channel, estimated at 0.88% and 0.86% on run 36's
-       tree database, not yet signed off.
+       and one in the channel, and run 40's sign-off reads 0.90% on VDD
+       and 0.88% on VSS on it (passes).
    * - 13
      - A lane of about 84 x 36.7 um with its 342 pins on one short edge.
        M5 runs vertically, so the pins go on M4 and fill about 47% of that

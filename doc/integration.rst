@@ -61,9 +61,8 @@ memories' power rests on typical-only views. The top of run 23 (release
 the channel between the bank pairs, which one M5 pair fed. With the
 block's M5 pairs every 5.4 um the top of run 30 reads 0.88% on VDD and
 0.99% on VSS. The current grid has pairs every 10.8 um and one more pair
-in the channel; its drop is an estimate on run 36's tree database (0.88%
-on VDD, 0.86% on VSS) until a routed top is signed off. The analysis feeds the block's M9 straps as ideal
-sources, so the chip's own drop up to the block's M8 and M9 supply pins
+in the channel; the top of run 40 reads 0.90% on VDD and 0.88% on VSS on
+it. The analysis feeds the block's M9 straps as ideal sources, so the chip's own drop up to the block's M8 and M9 supply pins
 comes on top of these figures.
 
 With three lanes, eight 16x16 candidates take 768 cycles a block sustained,
@@ -133,32 +132,31 @@ Views
 
 The hand-off views (GDS, LEF, Liberty at the slow, typical and fast
 corners, the scan netlist, SPEF and the SDC of each mode) are built by the
-Makefile from the routed database. The views of run 30's routed top and
-routed lane are built by ``make handoff``; the top is not
-signed off (see Open), so they are delivered as views of an unsigned
-block.
+Makefile from the routed database. ``make handoff`` built them from run
+42's routed top and routed lane, both signed off (SIGNOFF PASS).
 
 Open
 ----
 
-The block is not signed off, although the lane is (runs 13, 23, 24 and
-30, SIGNOFF PASS). Run 30 (commit ``dd08f80``) is the last whole
-``make signoff``. Its top meets timing at every corner in both modes
-(setup +15.6 ps at SS, hold +3.5 ps at FF), IR drop (0.88% on VDD, 0.99%
-on VSS) and slew (no pin over 320 ps), with 1,481 hold buffers, and
-fails three checks (SIGNOFF FAIL):
+Both levels pass sign-off and the project's checks on run 42's databases:
+run 40's ``make signoff`` from a clean checkout up to the routed top, then
+the timing ECO (10 ps of setup margin) and every later stage again. The
+top meets timing at every corner in both modes (setup +10.1 ps at SS, hold
++3.1 ps at FF; the flat timing with the lanes' own netlist reads +2.7 ps
+of setup), IR drop (0.90% on VDD, 0.88% on VSS) and slew (worst 300.5 ps
+against 320 ps). Still open:
 
-* Routing and LVS: detailed routing stopped at its limit of ten passes
-  with six markers north of lane 0, two of them shorts. The flow now
-  allows twenty passes, not yet run.
-* Record: the figures moved from run 24's, and were recorded again from
-  run 30.
+* One ``make signoff`` from a clean checkout of the release commit has not
+  run; run 42 reused run 40's stages up to the routed top.
+* The top holds 7,152 hold buffers, against the plan's aim of well under
+  2,000: the chain restitch after the tree and the delay cells for its
+  hold repair, which reached 1,481 in run 30, slowed detailed routing and
+  are off.
+* The lanes' timing view reads the lane-to-decision paths about 7 ps
+  better than the lanes' own netlist does; the ECO's margin covers that
+  on the paths that it mends.
+* The scan shift simulation has no delays.
 
-The netlist four-state check fails on run 30's routed netlists
-(``scan_out`` unknown after reset). Its two causes are fixed since, and
-the check passes on the global-route netlist of run 33 with its routed
-lane, which also carries the new lane netlist (``txs_lane_clear``) and
-the AND on each chain's ``scan_out``. The scan shift simulation has no
-delays. Power on the sign-off's workload is 71.3 mW for the top with its
-lanes and 15.0 mW for one lane (run 30), estimates since the SRAM views
-are typical only.
+Power on the sign-off's workload is 71.4 mW for the top with its lanes and
+15.0 mW for one lane (run 42), estimates since the SRAM views are typical
+only.

@@ -628,11 +628,19 @@ arrived 40 to 80 ps after the free registers, and hold repair added 6,478
 buffers, with most of the misses on scan-in and flop data pins. The tree
 therefore delays the free registers' early leaves toward the gated
 branches. The chains are stitched by location after global placement,
-before the tree, and stitched again leaf by leaf after it, so that
-consecutive flops mostly share a branch (``flow/common/scan_restitch.tcl``).
-With that and the R delay cells freed for the tree's hold repair, the
-routed top of run 30 holds 1,481 hold buffers, against 7,578 in run 24
-(``runs/top_hold_buffers.rst``, ``runs/top_last_misses.rst``). In run 16 no leaf needed a delay, and the
+before the tree. Stitched again leaf by leaf after it, so that
+consecutive flops mostly share a branch (``flow/common/scan_restitch.tcl``,
+``TXS_SCAN_RESTITCH=1``), and with the R delay cells freed for the tree's
+hold repair (``TXS_HOLD_DELAY_CELLS=1``), the routed top of run 30 held
+1,481 hold buffers, against 7,578 in run 24 (``runs/top_hold_buffers.rst``,
+``runs/top_last_misses.rst``). Every run with those two settings (runs
+27, 30, 34 and 36) routed more slowly than run 24, and runs 30 and 36
+left their last markers among the cost tables north of lane 0; which of
+the two causes that is not separated. The flow has both off since
+``92c5348``, and the top
+is buffered for hold as in run 24 (run 40: 6,785 hold buffers on the tree
+database), above the plan's aim of well under 2,000. In run 16 no leaf
+needed a delay, and the
 registers saw ``core_clk`` at 362.8 to 428.4 ps. The repair's own count
 of its hold buffers wraps, and the figures of 810 to 905 hold buffers once
 given here for runs 16 to 21 were read from it: counted in the database

@@ -49,6 +49,12 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 34     linnet_txs  detailed route [f]   +8.8      0          +10.0    0         93     3,821 um2    ``top_last_misses.rst``
 35     linnet_txs  detailed route [g]   n/a       n/a        n/a      0         611    n/a          ``top_last_misses.rst``
 36     linnet_txs  detailed route [f]   +10.3     0          +10.0    0         47     3,790 um2    ``top_last_misses.rst``
+38     linnet_txs  detailed route [f]   +7.0      0          +10.1    0         3,797  3,688 um2    ``top_last_misses.rst``
+40     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0      1,497 um2    ``top_last_misses.rst``
+40     linnet_txs  GDS, sign-off        +2.3      0          +3.1     0         0      4,172 um2    ``top_last_misses.rst``
+41     linnet_txs  detailed route [f]   +8.0      0          +10.0    0         419    3,894 um2    ``top_last_misses.rst``
+42     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0      1,497 um2    ``top_last_misses.rst``
+42     linnet_txs  GDS, sign-off        +10.1     0          +3.1     0         0      4,172 um2    ``top_last_misses.rst``
 =====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -156,3 +162,18 @@ pair (``TXS_M5_PITCH=10.8 TXS_M5_EXTRA=159.3``) on run 34's lane, seven
 threads a stage. [g] Run 35 routes run 30's routed top again after freeing
 the nets of its six markers (``flow/common/route_repair.tcl``); it was
 stopped in its third pass, and DRC counts the markers after its second.
+
+Run 38 builds the tree step and the routing of commit ``cbafa4a`` (clock
+gates of 16 registers or fewer driving them directly) on run 36's
+placement, seven threads a stage; its DRC counts the markers after its
+third pass. Run 40 is one ``make signoff`` from a clean checkout of
+commit ``92c5348`` on eight cores, with the sign-off's figures; its lane
+is run 33's, built again, and its top's sign-off fails ``record`` alone
+(run 30's figures). Run 41 builds the tree step and the routing of
+``92c5348`` with ``TXS_SCAN_RESTITCH=1`` on run 40's placement, and DRC
+counts the markers after its fourth pass. Runs 37 and 39, two ``make
+signoff`` runs stopped before detailed routing had read anything new, have
+no row (``top_last_misses.rst``). Run 42 runs the ECO and every later stage of
+``make signoff`` again in run 40's folder with commit ``d9dde75`` (ECO
+setup margin 10 ps, run 40's figures recorded), with the sign-off's
+figures: SIGNOFF PASS at both levels.

@@ -651,3 +651,213 @@ the top's remaining 5 mW is left out. The earlier trial on run 24's own
 tree database, with the channel pair drawn there again by ``pdngen``,
 read 1.00% and 1.62%. Both are estimates under the 2% limit; the
 sign-off's ``ir`` on a routed top decides.
+
+Run 37: make signoff of the grid with the channel pair, stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 37 is one ``make signoff`` from a clean checkout of ``955d0d9`` on
+eight cores (``taskset -c 0-7``). Its top repeated run 36 up to the tree
+step (register clock arrival 387.0 ps over 5,088 pins, 361.1 to 413.9 ps,
+as in run 36), and it was stopped there after 23 minutes for the trial of
+run 38. It decided nothing beyond showing that run 36's top, built on
+seven threads, is what the commit builds on eight.
+
+Run 38: clock gates driving their registers directly
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted by name and place on run 36's tree database, the tree builder had
+put a root ``BUFx12f``, two leaf ``BUFx12f`` and a dummy load under each
+of the cost tables' 147 clock gates of 13 registers (588 cells), 115 of
+the ``BUFx12f`` in the 20 um square of run 36's markers. Commit
+``cbafa4a`` removes them (``TXS_GATE_DIRECT_SINKS``,
+``flow/linnet_txs/cts_balance.tcl``): a gate whose branch ends in 16
+registers or fewer drives them itself, as ``TXS_GATE_DIRECT_MASTER``. The
+gate size was read on run 36's tree database (placement parasitics, SS),
+the builder's cells removed and the 78 skip-table gates swapped in turn:
+
+=====================  =====================  ==================
+Gate driving 13        Median arrival of the  Worst slew at a
+registers              skip tables (ps)       gate's output (ps)
+=====================  =====================  ==================
+the builder's tree     377.2                  50
+ICGx1_R (synthesized)  453.3                  372
+ICGx2_L                366.0                  154
+ICGx3_L                349.7                  105
+ICGx4_L                342.4                  81
+=====================  =====================  ==================
+
+The free registers' median was 369.4 ps. ``ICGx3_L`` became the default.
+A first attempt without the swap (ICGx1) took the 95th percentile of the
+register arrivals from 406.7 to 468.6 ps and the leaf balance to 974
+delay buffers; it was stopped in the tree step.
+
+Run 38 builds the tree step, global route and detailed routing of
+``cbafa4a`` on run 36's placement (its ``3_place.odb`` copied in, the
+lane of run 34, seven threads, ``taskset -c 8-14``), so that it differs
+from run 36 in the tree step only:
+
+=================================================  ============  ============  ============
+Figure                                             run 24        run 36        run 38
+=================================================  ============  ============  ============
+Builder's cells under the cost tables' gates       n/a           588           0
+Leaf balance delay buffers                         n/a           4             130
+Hold buffers after the tree step (by name)         7,103         1,406         1,301
+Cells in x 40-80, y 40-75 um (no taps)             5,576         4,486         4,121
+Their area, share of the window                    71.7%         66.0%         61.8%
+Global route: overflow, wire length                0, 292,549    0, 286,802    0, 279,157
+Setup / hold after the global-route repair (ps)    +10.5/+5.4    +10.3/+10.0   +7.0/+10.1
+Cell area (no taps or fillers)                     4,182 um2     3,790 um2     3,688 um2
+Detailed routing, pass 0                           11,255        11,595        15,117
+Pass 1                                             2,370         2,555         4,171
+Pass 2                                             1,934         2,114         3,797
+=================================================  ============  ============  ============
+
+Its passes took 19.5, 32.8 and 24.1 minutes; it was stopped at the start
+of its fourth. Pass 0's increase is in metal spacing on M2 (1,014 against
+run 36's 235) and M3 (1,433 against 707) and in shorts on M3 (603
+against 214); the router writes no marker report before its fifth pass,
+so where they lie was not read. Two readings of the tree step: the leaf
+balance took the 13-register nets, now driven by a gate, for free leaves
+and put 130 ``BUFx12f`` back, 121 of them north of lane 0, each at its
+gate; and run 24, which routed to no markers, was denser in that window
+than runs 36 and 38. Cell density there is therefore not the cause of
+runs 30 and 36's spot, and the change is off by default (``92c5348``).
+Run 39, a ``make signoff`` of ``cbafa4a``, repeated run 38's figures to
+global route and was stopped in its first routing pass.
+
+What differs between run 24 and runs 30 and 36 in that window: the
+``HB4xp67`` delay cells of the tree step's hold repair (run 36: 1,404,
+117 of them in the window; run 24: none), and the chains stitched again
+by leaf after the tree, which lengthen the scan wire north of lane 0
+(x 36 to 100 um) from 16,901 um after placement to 22,380 um after the
+tree in run 36 (half-perimeter of the nets into scan inputs). Run 27,
+with both and neither the fanout limit nor the channel pair, read 11,732,
+2,773 and 2,335 markers in its first passes against run 24's 11,255,
+2,370 and 1,934. Which of the two makes the spot was not separated.
+
+Run 40: make signoff with run 24's hold buffering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``92c5348`` turns the restitch and the tree step's delay cells
+off, as in run 24, and keeps the grid with the channel pair (for the
+drop) and the fanout limit of 40 (for run 24's slew miss). Run 40 is one
+``make signoff`` from a clean checkout of it on eight cores (``taskset -c
+0-7``), started at 12:04 UTC. Its top's tree database holds 6,785 hold
+buffers (run 24's: 7,103) and global route added 367 more; global route
+has no overflow, 302,354 um of wire, 28.52% of the resources, and setup
+-2.8 ps and hold +9.0 ps after its repair; cell area 4,172 um2.
+
+Detailed routing reached no marker after eight passes, in 2 h 2 min on
+seven threads:
+
+=====  ========  ========  ========  ========  ===============
+Pass   run 24    run 36    run 40    run 41    run 40, minutes
+=====  ========  ========  ========  ========  ===============
+0      11,255    11,595    11,332    11,281    17.5
+1      2,370     2,555     2,476     2,852     29.0
+2      1,934     2,114     1,818     2,220     21.9
+3      223       387       165       419       17.8
+4      42        121       97                  13.5
+5      11        104       23                  15.7
+6      4         47        14                  3.8
+7      4                   0                   0.8
+8      0
+=====  ========  ========  ========  ========  ===============
+
+Run 40's report after pass 5 (``5_route_drc.rpt-5.rpt``) puts its 23
+markers in x 40 to 80 and y 40 to 60 um, the spot of runs 30 and 36;
+passes 6 and 7 cleared them. The ECO stage (``5_4_eco.rpt``) found setup -16.5 ps and hold +2.2
+ps on the routed top and kept 36 flavour swaps (15 for setup, 4 for hold,
+17 for slew at lane pins), for setup +2.3 ps and hold +3.1 ps.
+
+Sign-off (``signoff run signoff/linnet_txs.toml`` in ``make signoff``):
+``SIGNOFF PASS txs_lane`` (27 passed) and for the top:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 66 s
+   PASS  slack        42 of 42 items passed, 67 s
+   PASS  routing      5 of 5 items passed, 177 s
+   PASS  lvs          7 of 7 items passed, 188 s
+   PASS  ir           2 of 2 items passed, 292 s
+   PASS  drc          3 of 3 items passed, 548 s
+   FAIL  record       14 of 16 items passed, 0 s
+           fail cell_area_um2: 4172.4, recorded as 3797 (within 75.9)
+           fail wire_length_um: 2.4694e+05, recorded as 2.364e+05 (within 4.73e+03)
+   SIGNOFF FAIL linnet_txs (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every check but ``record`` passes: setup +2.3 ps at SS
+(``u_bridge_core.access_address[1]`` to ``u_regfile.cost_value_q[7]``),
+hold +3.1 ps, no pin over the slew limit (worst ``_20694_/Y`` at 300.5 ps
+at SS), IR drop 0.90% on VDD at ``clkbuf_regs_0_core_clk`` (102.5, 37.3)
+and 0.88% on VSS, power 71.36 mW on the workload. ``record`` compares with
+run 30's figures, which ``runs/signoff.csv`` held: the hold buffering of
+run 24 takes the cell area 9.9% and the routed wire 4.5% above them.
+
+Run 41: the restitch alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 41 separates the two hold settings that runs 27, 30, 34 and 36 had
+together. It builds the tree step, global route and detailed routing of
+``92c5348`` with ``TXS_SCAN_RESTITCH=1`` on run 40's placement (its
+``3_place.odb`` and lane copied in; eight threads a stage, seven in
+detailed routing, ``taskset -c 8-14``), beside run 40, so that it differs
+from run 40 in the restitch only. Its tree database holds 3,268 hold
+buffers and global route added 111; global route has no overflow, 300,564
+um, setup +8.0 ps and hold +10.0 ps after its repair; cell area 3,894
+um2. Its passes read 11,281, 2,852, 2,220 and 419 markers (run 40's
+column above) in 17.2, 29.4, 24.7 and 28.3 minutes; it was stopped in
+its fifth pass once run 40 had routed. From the third pass on it follows
+run 36 (both settings) more closely than run 40 (neither), so the
+restitch alone slows the router as much as both did; whether the delay
+cells alone do was not run.
+
+Run 42: the ECO with 10 ps of setup margin, to sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 40's flat timing check (``scripts/check_flat_timing.sh``, the lanes'
+own netlist and wires in place of their timing view) failed at SS:
+
+.. code-block:: text
+
+   worst setup, across a lane boundary:
+          -4.1 ps  gen_lane[1].u_lane/res_eob[3]$_DFFE_PP_/QN -> u_decision.eob_cost_in_q[0]$_DFF_P_/D
+          -3.6 ps  gen_lane[1].u_lane/res_eob[3]$_DFFE_PP_/QN -> u_decision.eob_cost_in_q[6]$_DFF_P_/D
+   func  slow  setup WNS    -4.12 TNS     -10.34 (4)  ...  FAIL (negative setup slack)
+
+The sign-off, on the lanes' timing view, read the whole top at +2.3 ps,
+the ECO's margin of 2 ps having stopped there. Commit ``d9dde75`` keeps 10
+ps of setup margin in the ECO, records run 40's figures (the ``--record``
+sign-off above) and empties ``signoff/pending`` (the netlist four-state
+check passes on run 40's routed netlists). Run 42 runs ``make top-eco
+top-final handoff`` and ``scripts/signoff.sh`` again in run 40's folder
+with that commit's Makefile, records and pending list (``taskset -c
+0-13``), 32 min 37 s. The ECO (``5_4_eco.rpt``) read setup -16.5 ps and
+hold +2.2 ps and kept 56 swaps, for setup +10.1 ps and hold +3.1 ps.
+
+.. code-block:: text
+
+   signoff: txs_lane passed in 278 s: SIGNOFF PASS txs_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   signoff: linnet_txs passed in 606 s: SIGNOFF PASS linnet_txs: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff: flat_timing passed in 288 s: flat timing: PASS
+   signoff: 10 passed, 0 failed
+
+=======================================  ==================  ==================
+Figure                                   run 40              run 42
+=======================================  ==================  ==================
+ECO swaps kept                           36                  56
+Sign-off setup at SS / hold at FF        +2.3 / +3.1 ps      +10.1 / +3.1 ps
+Flat timing setup at SS                  -4.1 ps (FAIL)      +2.7 ps
+IR drop VDD / VSS                        0.90% / 0.88%       0.90% / 0.88%
+Worst slew (SS)                          300.5 ps            300.5 ps
+Power on the workload                    71.36 mW            71.36 mW
+Hold buffers on the routed top           7,152               7,152
+Top sign-off                             FAIL (``record``)   PASS
+Project checks                           8 of 10             10 of 10
+=======================================  ==================  ==================
+
+The sign-off's worst setup path after the ECO is lane 1's ``res_eob[3]``
+to ``u_decision.base_eob_in_q[2]`` (+10.1 ps), the flat check's +2.7 ps:
+the lanes' view reads such paths about 7 ps better than the lanes' own
+netlist. Run 42 is not one ``make signoff`` from a clean checkout; the
+stages before the ECO are run 40's.

@@ -11,7 +11,7 @@ bit. The block is a 4:1 strip of 302.4 x 75.6 um with about 51,500 cells
 and ten SRAM macros, with the coefficients entering on the north edge and
 the records leaving on the south edge.
 
-![Routed top level, run 30, commit dd08f80 (GDS): lane 0 west, lanes 1 and 2 east, the four bank halves on the north edge](runs/linnet_txs_route.png)
+![Routed top level, run 40, commit 92c5348 (GDS): lane 0 west, lanes 1 and 2 east, the four bank halves on the north edge](runs/linnet_txs_route.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the
@@ -20,162 +20,169 @@ review table in `doc/design_review.rst` and the reference model in
 
 ## Status
 
-The design is **not signed off**. The last whole run is run 30: one
-`make signoff` from a clean checkout of commit `dd08f80` on eight cores,
-4 h 32 min 7 s. It gave **SIGNOFF PASS for the lane** and **SIGNOFF FAIL for
-the top**, which passes 26 checks and fails three:
+Both levels are signed off on the databases of run 42: **SIGNOFF PASS
+for the lane** (27 checks) and **SIGNOFF PASS for the top** (29 checks,
+`record` included), and the project's own checks pass, 10 of 10. Run 42
+is not a whole `make signoff` from a clean checkout: it takes run 40's
+databases up to the routed top and runs the timing ECO and every stage
+after it again with commit `d9dde75`, as described below. One `make
+signoff` from a clean checkout of the release commit, which would build
+the same databases, has not been run yet.
 
-- `routing` and `lvs`: detailed routing stopped at the flow's limit of ten
-  passes with six markers left (44, 37 and 6 in its last three passes),
-  all in one spot among the cost tables' clock leaves north of lane 0,
-  and sign-off reads two of them as shorts.
-- `record`: the closure settings of `dd08f80` moved the figures that
-  `runs/signoff.csv` held from run 24 (cell area 9% lower, wire length
-  2.6% lower). A second sign-off of run 30's top with `--record` wrote
-  them; it read the same 26 passes and the same two other failures.
-  `runs/signoff.csv` now holds the top's figures from run 30 and the
-  lane's from run 33 (the current lane), each written by `signoff run
-  --record`.
+Run 40 is one `make signoff` from a clean checkout of commit `92c5348`
+on eight cores: 3 h 4 min 34 s. It gave **SIGNOFF PASS for the lane** (27
+checks) and, for the top, 28 passes and one failure, `record`: the
+commit's hold buffering (below) took the cell area 9.9% and the routed
+wire 4.5% away from run 30's figures, which `runs/signoff.csv` held. A
+sign-off of the same top with `--record` gave SIGNOFF PASS (28 passed) and
+wrote its figures into `runs/signoff.csv`. Of the project's own checks, 8
+passed and 2 failed: the top's sign-off (`record`) and the flat timing
+across the lanes, which reads the lanes' own netlist and wires: setup
+-4.1 ps at SS on four endpoints, from lane 1's `res_eob[3]` into
+`u_decision.eob_cost_in_q`, where the sign-off on the lanes' timing view
+read +2.3 ps. Detailed routing of the top reached no marker after eight
+passes (2 h 2 min), and every other sign-off check passed: setup +2.3 ps
+at SS, hold +3.1 ps, IR drop 0.90% on VDD and 0.88% on VSS, no pin over
+the slew limit, routing, DRC and LVS clean.
 
-Of the project's own checks, 7 pass and 3 fail in run 30: the top's
-sign-off, the netlist four-state check (fixed since, see below) and the
-floorplan check on the routed top. That check followed `scan_en` back
-from each SE pin through `BUF` cells only, and the tree's hold repair,
-which may now use delay cells, had put an `HB4xp67` on the enable's
-trunk. The check now passes delay cells too; it passes on run 30's routed
-top and still fails on a copy with one SE pin moved off `scan_en`
-(`runs/checks.rst`).
+Since `d9dde75` the timing ECO keeps 10 ps of setup margin in place of
+2 ps, for that path. Run 42 runs the stages from the ECO on again in run
+40's folder, with that commit's Makefile and recorded figures. The
+stages before the ECO do not read the margin, and at a fixed thread count
+the flow repeats itself (runs 37 and 39 repeated runs 36 and 38 to the
+tree step and to global route), which is why run 40's databases stand in
+for that commit's up to the routed top; a clean run has not checked it.
+In run 42 the ECO kept 56 flavour swaps (setup -16.5 ps to +10.1 ps, hold
++3.1 ps), and `scripts/signoff.sh` gave SIGNOFF PASS for both
+levels and 10 of 10 project checks; the flat timing reads +2.7 ps of
+setup at SS (32 min 37 s for the stages from the ECO on).
 
-Release 1.1's two misses are closed with their causes in run 30: the
-top's IR drop is 0.88% on VDD and 0.99% on VSS (was 2.82% and 1.89%),
-with the block grid's M5 supply pairs every 5.4 um, and no pin is over the
-320 ps slew limit (was 19), with a fanout limit of 40 in the flow. Chains
-stitched again by leaf after the tree and the R delay cells for the
-tree's hold repair take the top from 7,578 hold buffers to 1,481. See
-`runs/top_last_misses.rst`.
+What moved the top to a routed, converging layout (`runs/top_last_misses.rst`,
+runs 36 to 41):
 
-Run 34, one `make signoff` from a clean checkout of `43f5a0e` (the
-commit with the fixes below), was stopped in detailed routing after
-4 h 31 min: its passes converged more slowly than run 30's (93 markers
-after nine passes against 44), at a pace that would have taken twenty
-passes and the sign-off past the five-hour target. It has no sign-off.
-Its lane is run 33's, file for file. Since `4b7eb80` the top's grid has
-M5 pairs every 10.8 um, as in run 24, and one more pair in the channel
-between the bank pairs, in place of pairs every 5.4 um, whose doubled via
-stacks slowed the router. Run 36 built the top that way to detailed
-routing: 11,595, 2,555, 2,114, 387, 121, 104 and 47 markers in its
-first seven passes (run 34: 12,171, 3,253, 2,692, 663, 418, 246 and
-190), where it was stopped, with every marker of its fifth pass north
-of lane 0 among the cost tables' clock buffers. An estimate of the drop
-on its tree database read 0.88% on VDD and 0.86% on VSS. No whole run of `4b7eb80` has been
-made. A repair of the last markers on the routed database (run 35,
-`make top-route-repair`) routed the whole block again and is not in
-`make signoff`. See `runs/top_last_misses.rst`.
-
-Commits after `dd08f80` change the flow, so run 30's databases are not
-what the current commit builds:
-
-- The netlist four-state fixes (`runs/xprop_netlist.rst`): the lane's sums
-  take their cleared operand from a kept module, and every chain leaves
-  through an AND with `scan_en`. The lane with them is routed and signed
-  off (run 33, SIGNOFF PASS with `--record`, setup +9.1 ps, hold +6.7 ps),
-  and the check passes on the top's global-route netlist on that lane. The
-  top has not been routed on it.
-- `e408fe7` lets the top's detailed routing run twenty passes.
-- `fdfcef4` lets the floorplan check follow `scan_en` through delay cells.
-- `4b7eb80` replaces the grid of M5 pairs every 5.4 um by pairs every
-  10.8 um and one pair in the channel (`TXS_M5_PITCH`, `TXS_M5_EXTRA`).
+- The chains stitched again by leaf after the tree (`TXS_SCAN_RESTITCH`)
+  and the R delay cells in the tree step's hold repair
+  (`TXS_HOLD_DELAY_CELLS`) are off since `92c5348`, as in run 24. Every
+  run with them (27, 30, 34, 36) routed more slowly than run 24, and runs
+  30 and 36 left their last markers among the cost tables north of lane 0.
+  With both off, run 40 routed in eight passes (11,332, 2,476, 1,818,
+  165, 97, 23, 14, 0); run 41, with the restitch alone on run 40's
+  placement, read 11,281, 2,852, 2,220 and 419 in its first four, as run
+  36 did with both. The price is the hold buffering of run 24: 7,152 hold
+  buffers on the routed top, against the plan's aim of well under 2,000
+  (open below).
+- The grid keeps M5 pairs every 10.8 um and one more pair in the channel
+  between the bank pairs (`4b7eb80`), and the flow's fanout limit of 40
+  stays; run 40 passes `ir` and `electrical` with them.
+- Clock gates driving their 13 registers directly, without the tree
+  builder's three `BUFx12f` and dummy load each (`TXS_GATE_DIRECT_SINKS`,
+  `cbafa4a`), made the router's first passes worse on run 36's placement
+  (run 38: 15,117, 4,171 and 3,797 markers against 11,595, 2,555 and
+  2,114) and are off.
 
 **RTL freeze: commit `f14807c`**, with one change since, named in its
 commit for a failing test: `4a1382d` (the lane sums' cleared operand, for
 the netlist four-state check). Runs 13 to 30 are built from `f14807c`'s
-RTL, runs 33, 34 and 36 from the current RTL.
+RTL, runs 33 to 42 from the current RTL.
 
-The figures below are run 30's (commit `dd08f80`, every stage on eight
-threads and the top's detailed routing on seven) unless the source names
-another run.
+The figures below are run 42's (run 40's databases to the routed top,
+then the ECO and later stages again with `d9dde75`'s Makefile; every
+stage on eight threads and the top's detailed routing on seven) unless the
+source names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lane, routed, sign-off timing | setup and hold >= 0 | +13.8 ps at SS, +6.8 ps at FF (current RTL: +9.1 and +6.7 ps, run 33) | lane sign-off, runs 30 and 33 |
-| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (current RTL: SIGNOFF PASS with `--record`, run 33) | `signoff run signoff/txs_lane.toml`, runs 30 and 33 |
-| Top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, `routing`, `lvs` and `record` failed (not signed off) | `signoff run signoff/linnet_txs.toml`, run 30 |
-| Top, routed, sign-off timing | setup and hold >= 0 | setup +15.6 ps at SS, hold +3.5 ps at FF | sign-off `slack`, run 30 |
-| Top, flat timing across the lanes | setup and hold >= 0 | PASS at SS and FF in both modes (worst setup +11.0 ps at SS, hold +3.5 ps at FF) | `scripts/check_flat_timing.sh`, run 30 |
-| Top, global route | no overflow | 0 overflow, 27.45% of the resources | run 30 |
-| Top, detailed routing | no markers | 6 after the flow's limit of 10 passes, 3 h 35 min on seven threads (FAIL) | run 30 |
-| Top, routing rules | clean | 6 violations, two of them shorts, north of lane 0 (FAIL) | sign-off `routing`, run 30 |
-| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% (estimate); top 0.88% VDD, 0.99% VSS | sign-off `ir`, run 30 |
-| Slew | 320 ps | no pin over at either level; top worst 306.8 ps at SS | sign-off `electrical`, run 30 |
-| Power | reported | lane 15.0 mW, top 71.3 mW with its lanes, on the sign-off's simulated workload; estimates, the SRAM views being typical only | sign-off `power`, run 30 |
-| DRC, LVS | clean | lane clean; top deck clean on 50 of 248 windows (the tool's sample), LVS fails on the two shorts; LVS as the tool runs it for ASAP7 (metal traced to the cells' pins, no device extraction) | sign-off `drc`, `lvs`, run 30 |
-| Hold buffers at the top | well under 2,000 | 1,481 (run 24: 7,578) | `scripts/hold_buffers.tcl`, run 30 |
+| Lane, routed, sign-off timing | setup and hold >= 0 | setup +9.1 ps at SS, hold +6.7 ps at FF | lane sign-off, run 42 |
+| Lane, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/txs_lane.toml`, runs 40 and 42 |
+| Top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `record` included (run 42); run 40: 28 passed, `record` failed against run 30's figures, SIGNOFF PASS with `--record` | `signoff run signoff/linnet_txs.toml`, runs 40 and 42 |
+| Top, routed, sign-off timing | setup and hold >= 0 | setup +10.1 ps at SS, hold +3.1 ps at FF (run 40, before the wider ECO margin: +2.3 and +3.1 ps) | sign-off `slack`, run 42 |
+| Top, flat timing across the lanes | setup and hold >= 0 | PASS at SS and FF in both modes (worst setup +2.7 ps at SS, hold +3.1 ps at FF); run 40 FAIL, setup -4.1 ps at SS on four lane-to-decision endpoints | `scripts/check_flat_timing.sh`, runs 40 and 42 |
+| Top, global route | no overflow | 0 overflow, 28.52% of the resources | run 40 |
+| Top, detailed routing | no markers | 0 after eight passes, 2 h 2 min on seven threads | run 40 |
+| Top, routing rules | clean | 0 violations, no short, no open | sign-off `routing`, run 42 |
+| Static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.78% VDD, 0.73% VSS; top 0.90% VDD, 0.88% VSS | sign-off `ir`, run 42 |
+| Slew | 320 ps | no pin over at either level; top worst 300.5 ps at SS, lane 278.2 ps | sign-off `electrical`, run 42 |
+| Power | reported | lane 15.0 mW, top 71.4 mW with its lanes, on the sign-off's simulated workload; estimates, the SRAM views being typical only | sign-off `power`, run 42 |
+| DRC, LVS | clean | clean at both levels: the deck on the tool's sample of windows, LVS as the tool runs it for ASAP7 (metal traced to the cells' pins, no device extraction) | sign-off `drc`, `lvs`, run 42 |
+| Hold buffers at the top | well under 2,000 | 7,152 on the routed top (run 30: 1,481, with the restitch and the delay cells) (MISSED) | `scripts/hold_buffers.tcl`, run 42 |
 | Die area | at most 23,300 um2 | 22,861 um2 (302.4 x 75.6 um) | `flow/linnet_txs/config.mk` |
 | Starting utilization | 54% | 54.6% (lanes counted by their contents) | `scripts/check_floorplan.tcl`, run 16's placement |
 | Aspect | 4:1 | 4.0 | `flow/linnet_txs/config.mk` |
-| Signal layers | M1 to M7 | M2 to M7, lane M2 to M5; no top wire over a lane | `scripts/check_floorplan.tcl` on run 30's routed top |
-| SLVT share | at most 25% | 13.5% of 51,546 cells over all levels | `scripts/check_floorplan.tcl`, run 16 |
+| Signal layers | M1 to M7 | M2 to M7, lane M2 to M5; no top wire over a lane | `scripts/check_floorplan.tcl` on run 42's routed top |
+| SLVT share | at most 25% | 10.3% of 73,342 cells over all levels (fillers and taps included) | `scripts/check_floorplan.tcl` on run 42's routed top |
 | Throughput, eight 16x16 candidates | 768 cycles with three lanes | 768 cycles (516 with four lanes) | bench `+test=workload`, `bench_block_cycles`; `scripts/check_four_lanes.sh` |
 | Bank read to both sums | 13 cycles | 12 | `scripts/check_latency.sh` |
 | Last bank read to record | 21 cycles | 20 | `scripts/check_latency.sh` |
 | Records against the C model | bit for bit | every case record, every bench run | bench `+test=case` |
 | Coverage | 90% of lines and branches | 100% and 100% (lane) | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, lane 28 of 30 and 18 of 20 | `signoff run --only mutants`, `runs/mutants.rst` |
-| Control outputs after reset | never unknown | none unknown on the RTL; run 30's routed netlists fail (668 errors, `scan_out`); with the current RTL and flow the check passes on the top's global-route netlist and the routed lane (run 33) | `scripts/check_xprop.sh`, runs 30 and 33 |
-| Scan shift, every chain | passes | 8 chains of 647 flops on the routed top, 2 on the lane | `scripts/check_scan_shift.sh`, run 30 |
+| Control outputs after reset | never unknown | none unknown on the RTL and on the routed netlists of both levels | `scripts/check_xprop.sh`, runs 40 and 42 |
+| Scan shift, every chain | passes | 8 chains of 647 flops on the routed top, 2 on the lane | `scripts/check_scan_shift.sh`, run 42 |
 | Broadcast registers | clone where needed | one copy keeps 434 ps or more to every lane, no clone | `runs/broadcast_clones.rst`, run 16 |
-| `make signoff` from a clean checkout | within five hours | 4 h 32 min 7 s (run 30), 3 h 41 min 30 s (run 24); run 34 stopped in detailed routing at 4 h 31 min | `runs/top_last_misses.rst` |
+| `make signoff` from a clean checkout | within five hours | 3 h 4 min 34 s (run 40) | `runs/top_last_misses.rst` |
 
 Closed: the three-lane RTL, its specification, interface, review round
 and integration notes, the bench with the 768-cycle sustained run,
 back-pressure and register-timing checks, the four-lane bench, the lane
-re-hardened and signed off (from a clean checkout in runs 24 and 30, and
-with the current RTL in run 33), the top's floorplan for three lanes
-(54.6% at 4:1, every lane's pins facing the spine), global route with no
-overflow, the top's IR drop and slew, hold buffers well under 2,000, the
-timing ECO stage (which times as sign-off does), timing at every corner
-in both modes, GDS, the DRC deck on the tool's sample, flat timing,
-scan shift and the floorplan check on the routed top, the broadcast record, `make handoff` with SPEF
-at each corner, and `make signoff` from a clean checkout within five
-hours.
+re-hardened and signed off (runs 24, 30, 33, 40 and 42), the top's
+floorplan for three lanes (54.6% at 4:1, every lane's pins facing the
+spine), global route with no overflow, the top's detailed routing to no
+marker within the flow's passes (run 40), its IR drop and slew on the
+current grid, the netlist four-state check on the routed netlists (run
+40; `signoff/pending` is empty), the slew at `scan_out_buffer_0/A` (no
+pin over the limit; the worst is elsewhere), the timing ECO stage, GDS,
+the DRC deck on the tool's sample, scan shift and the floorplan check on
+the routed top, the broadcast record, `make handoff` with SPEF at each
+corner, and `make signoff` from a clean checkout within five hours
+(run 40). Both levels pass sign-off and the project's checks on run 42's databases.
 
-Open (`signoff/pending` lists the netlist four-state item):
+Open:
 
-- Detailed routing of the top: six markers after ten passes in run 30
-  (`routing` and `lvs` fail on them), and run 34, on the same grid, was
-  stopped at 93 markers after nine passes, converging more slowly. The
-  grid of M5 pairs every 5.4 um doubles the M2-to-M5 via stacks (run 30's
-  first pass met 979 M3 spacing markers against run 24's 655). The
-  default is now the 10.8 um grid with one pair in the channel
-  (`4b7eb80`); run 36's detailed routing on it was stopped at
-  47 markers after seven passes, ahead of run 34's but not converged; the
-  104 of its fifth pass all lie in the spot north of lane 0 named below. Its IR drop is
-  an estimate until a sign-off `ir` on a routed top, and no whole run of
-  it exists.
-- Repairing markers on the routed database: the router worked over the
-  whole block again (run 35: six markers became 701, then 745 and 611 at about
-  20 minutes a pass, with two DRT-1231 stops), so `make top-route-repair`
-  is not in `make signoff`.
-- `record` for the top: written from run 30 by `--record`; a whole run of
-  the current commit must land within 2% of it.
-- The netlist four-state check: fixed after `dd08f80` and passing on the
-  global-route netlist of run 33, not yet on a routed top.
-- `scan_out_buffer_0/A` had run 30's worst slew (306.8 ps at SS, limit
-  320 ps). In the current flow the new scan gate drives that wire, and its
-  slew is not yet read on a routed top.
-- 18 `BUFx12f` clock buffers of the cost tables' gated branches sit side by
-  side north of lane 0 and make the router's slowest spot: run 30's six
-  markers and all 104 of run 36's after its fifth pass lie there (68 in
-  the 20 um square at x 40 to 60, y 40 to 60). Spreading them changes the
-  tree and was not run.
+- One `make signoff` from a clean checkout of the release commit: run 42
+  ran the stages from the ECO on again in run 40's folder, so the
+  one-command result for the release commit itself is not yet measured.
+- Hold buffers: 7,152 on the routed top against the plan's aim of well
+  under 2,000. The two settings that reached 1,481 in run 30 are off
+  because they slowed detailed routing; run 41 shows the restitch alone
+  doing so, and the delay cells alone were not run.
+- Sign-off on the lanes' timing view read run 40's worst lane-to-decision
+  path 6.4 ps better than the flat timing with the lanes' own netlist and
+  wires; the ECO's 10 ps setup margin covers that gap on the paths that
+  it mends, and the view's accuracy is not otherwise bounded.
 - The scan shift simulation has no delays, so it proves order and polarity,
   not shift timing.
 - The cost tables sit in the open rows north of lane 0, not in the spine's
   south band as the plan has them (`runs/top_three_lanes.rst` gives the
-  measured reason).
-- A route ECO that splits a long net by a buffer on the routed top was
-  tried once and stopped in its first detailed-route pass; its outcome is
-  unknown.
+  measured reason); the router's last markers of runs 30, 36 and 40 stood
+  among them.
+- Repairing markers on the routed database (run 35, `make
+  top-route-repair`) routed the whole block again and is not in `make
+  signoff`. A route ECO that splits a long net by a buffer on the routed
+  top was tried once and stopped in its first detailed-route pass; its
+  outcome is unknown.
+- Run 38's first-pass markers with the gates driving their registers
+  directly (M2 and M3 metal spacing four and two times run 36's) were
+  not located, since the router writes no report before its fifth pass.
+
+## Release 1.2
+
+Release 1.2 is the flow of commit `d9dde75`; the commit that adds this
+section adds run records and documents only. Its sign-off is run 42 (run
+40's `make signoff` of `92c5348` from a clean checkout up to the routed
+top, then the ECO and every later stage again with `d9dde75`, 2026-12-26,
+eight cores):
+
+| Level | Verdict | Checks |
+|---|---|---|
+| `txs_lane` | SIGNOFF PASS | 27 passed; `lock` N/A (no locked copy beside a fresh clone), `frozen`, `antenna`, `rebuilt`, `levels`, `goals` and `faults` N/A |
+| `linnet_txs` | SIGNOFF PASS | 29 passed, `record` against run 40's recorded figures included; `lock` N/A as above, `frozen`, `antenna`, `rebuilt` and `faults` N/A |
+| Project checks | 10 passed, 0 failed | latency, four-state on the RTL and on the routed netlists, scan shift on both routed levels, flat timing, floorplan on the placed and the routed top |
+
+`signoff/pending` is empty at the release. The hand-off views of `make
+handoff` were built from run 42's databases in that run. Not yet run: one
+`make signoff` from a clean checkout of `d9dde75` (about 3 h 10 min
+expected from run 40's 3 h 4 min 34 s and run 42's ECO and later stages).
+The top holds 7,152 hold buffers, above the plan's aim (Open).
 
 ## Release 1.1
 
@@ -240,12 +247,14 @@ rebuilds both levels from the sources to GDS and runs `scripts/signoff.sh`,
 which runs the sign-off command on each level and the project's own checks
 (latency, four-state on the RTL and on the netlists, scan shift on the
 routed databases, flat timing, floorplan on the placed and the routed
-databases). From a clean checkout it took 4 h 32 min 7 s on eight cores
-(run 30). Four closure settings of the top are make variables, on by
-default since commit `dd08f80` (`flow/linnet_txs/config.mk`):
-`make signoff TXS_M5_PITCH=10.8 TXS_SCAN_RESTITCH=0 TXS_HOLD_DELAY_CELLS=0 TXS_MAX_FANOUT=0`
-builds release 1.1's flow; the lane's configuration keeps the tree step's
-two settings off.
+databases). From a clean checkout it took 3 h 4 min 34 s on eight cores
+(run 40). The top's closure settings are make variables
+(`flow/linnet_txs/config.mk`): `TXS_SCAN_RESTITCH`, `TXS_HOLD_DELAY_CELLS`
+and `TXS_GATE_DIRECT_SINKS` are off by default, `TXS_M5_PITCH=10.8`,
+`TXS_M5_EXTRA=159.3` and `TXS_MAX_FANOUT=40` on;
+`make signoff TXS_M5_EXTRA= TXS_MAX_FANOUT=0` builds release 1.1's flow,
+and `make signoff TXS_SCAN_RESTITCH=1 TXS_HOLD_DELAY_CELLS=1` run 36's.
+The lane's configuration keeps the tree step's settings off.
 
 ## Layout
 
