@@ -153,7 +153,7 @@ if {[info exists ::env(MACRO_CLOCK_MAX_WIRE)]} {
 global_connect
 
 # Scan chains by leaf
-# With TXS_SCAN_RESTITCH at 1 (the top's default, flow/linnet_txs/config.mk)
+# With TXS_SCAN_RESTITCH at 1 (off by default, flow/linnet_txs/config.mk)
 # the chains are stitched again leaf by leaf before the hold repair
 # (flow/common/scan_restitch.tcl).
 if {[info exists ::env(TXS_SCAN_RESTITCH)] && $::env(TXS_SCAN_RESTITCH) == 1} {
@@ -170,7 +170,7 @@ estimate_parasitics -placement
 # The top's clock gates leave their branches 40 to 70 ps behind the free
 # registers, and the scan-in and bank input paths across that skew need more
 # hold buffers than the default cap of 20% of the instances.
-# With TXS_HOLD_DELAY_CELLS at 1 (the top's default): the R flavour's delay cells
+# With TXS_HOLD_DELAY_CELLS at 1 (off by default): the R flavour's delay cells
 # (HB1xp67 to HB4xp67, barred with the other xp cells by the flow's
 # don't-use list) are freed for this repair, so that a hold miss of 120 ps
 # (cfg_clk's hold uncertainty) takes a few cells instead of ten BUFx2.

@@ -1,6 +1,6 @@
 # Scan chains stitched again once the clock tree is built
 
-# Step run when TXS_SCAN_RESTITCH is 1, the top's default (flow/common/cts_post.tcl
+# Step run when TXS_SCAN_RESTITCH is 1, off by default (flow/common/cts_post.tcl
 # sources it ahead of timing repair). The chains of scan_stitch.tcl follow
 # location only, so that consecutive flops often hang on different leaves
 # of the tree, and the hold repair then buffers most scan inputs (run 23:

@@ -29,6 +29,9 @@ proc scan_stitch::clock_root {inst} {
 
 proc scan_stitch::column_order {flops} {
   variable column_width
+  if {[info exists ::env(TXS_SCAN_TILE)] && $::env(TXS_SCAN_TILE) > 0} {
+    return [tile_order $flops]
+  }
   set keyed {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
@@ -38,6 +41,61 @@ proc scan_stitch::column_order {flops} {
   }
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
   return [lmap entry $sorted {lindex $entry 3}]
+}
+
+# Clock gate that drives a flop's clock pin, or "" for a free register.
+# Before the tree each gated flop hangs on its gate's output net.
+proc scan_stitch::gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return "" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+
+# Column order with the flops of one clock gate kept together within each
+# tile (TXS_SCAN_TILE um of a column's height). Consecutive flops under
+# different gates see the skew between the gates' branches and lose most
+# of the common clock path. On run 40's tree database without its hold
+# buffers (scripts/scan_pairs.tcl), 2,174 of the 3,730 scan inputs fed
+# from a flop under another gate were within the repair's 10 ps margin,
+# against 60 of 484 fed from another leaf of the same gate and 46 of 953
+# from the same leaf. Each tile walks the gate that ended the tile before
+# first, then the others by name, each gate's flops along the column's
+# direction. scripts/scan_order_model.py models the order.
+proc scan_stitch::tile_order {flops} {
+  variable column_width
+  set tile_height [ord::microns_to_dbu $::env(TXS_SCAN_TILE)]
+  set tiles [dict create]
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set column [expr {$x / $column_width}]
+    set tile [expr {$y / $tile_height}]
+    set key [list $column [expr {$column % 2 ? -$tile : $tile}]]
+    set along [expr {$column % 2 ? -$y : $y}]
+    dict lappend tiles $key [list $along [$flop getName] $flop]
+  }
+  set keys [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $tiles]]]
+  set ordered {}
+  set last ""
+  foreach key $keys {
+    set groups [dict create]
+    foreach entry [lsort -integer -index 0 [lsort -index 1 [dict get $tiles $key]]] {
+      dict lappend groups [gate_of [lindex $entry 2]] [lindex $entry 2]
+    }
+    set names [lsort [dict keys $groups]]
+    set at [lsearch -exact $names $last]
+    if {$at >= 0} {
+      set names [linsert [lreplace $names $at $at] 0 $last]
+    }
+    foreach name $names {
+      set ordered [concat $ordered [dict get $groups $name]]
+    }
+    set last [gate_of [lindex $ordered end]]
+  }
+  return $ordered
 }
 
 # Move each synchronizer's first flop to just ahead of its second flop

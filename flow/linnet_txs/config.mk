@@ -53,6 +53,14 @@ export ADDITIONAL_GDS = $(TXS_ROOT)/build/flow/txs_lane/results/asap7/txs_lane/b
 # builder's cells (flow/linnet_txs/cts_balance.tcl); run 38's first
 # routing passes read more markers with it (15,117 and 4,171 against run
 # 36's 11,595 and 2,555), so it is off.
+# TXS_SCAN_TILE at T > 0 stitches the chains at placement with each clock
+# gate's flops kept together within tiles T um high in each column
+# (flow/common/scan_stitch.tcl): scan inputs fed from another gate's flop
+# made most of run 40's hold buffers. On run 40's tree database,
+# scripts/scan_order_model.py expects 1,107 scan inputs within the
+# repair's margin with T = 5.4 against 2,233 in column order, for 12% more
+# scan wire (20% more among the cost tables). It is off until a routed
+# run shows it.
 # Each can be set on make's command line: 0, 0, 10.8, empty, 0, 0 and
 # empty build release 1.1's flow, 1, 1, 5.4, empty, 40, 0 and empty run
 # 30's, and 1, 1, 10.8, 159.3, 40, 0 and empty run 36's.
@@ -63,6 +71,7 @@ export TXS_M5_EXTRA ?= 159.3
 export TXS_MAX_FANOUT ?= 40
 export TXS_GATE_DIRECT_SINKS ?= 0
 export TXS_GATE_DIRECT_MASTER ?= ICGx3_ASAP7_75t_L
+export TXS_SCAN_TILE ?= 0
 
 # Synthesis
 # The lane is read from its Liberty view and stays a black box, so its own
