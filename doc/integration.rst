@@ -133,30 +133,28 @@ Views
 The hand-off views (GDS, LEF, Liberty at the slow, typical and fast
 corners, the scan netlist, SPEF and the SDC of each mode) are built by the
 Makefile from the routed database. ``make handoff`` built them from run
-42's routed top and routed lane, both signed off (SIGNOFF PASS).
+43's routed top and routed lane, both signed off (SIGNOFF PASS), in one
+``make signoff`` from a clean checkout of release 1.3.
 
 Open
 ----
 
-Both levels pass sign-off and the project's checks on run 42's databases:
-run 40's ``make signoff`` from a clean checkout up to the routed top, then
-the timing ECO (10 ps of setup margin) and every later stage again. The
-top meets timing at every corner in both modes (setup +10.1 ps at SS, hold
-+3.1 ps at FF; the flat timing with the lanes' own netlist reads +2.7 ps
-of setup), IR drop (0.90% on VDD, 0.88% on VSS) and slew (worst 300.5 ps
+Both levels are signed off by one ``make signoff`` from a clean checkout
+of release 1.3 (run 43), and the project's checks pass. The top meets
+timing at every corner in both modes (setup +10.1 ps at SS, hold +3.1 ps
+at FF; the flat timing with the lanes' own netlist reads +2.7 ps of
+setup), IR drop (0.90% on VDD, 0.88% on VSS) and slew (worst 300.5 ps
 against 320 ps). Still open:
 
-* One ``make signoff`` from a clean checkout of the release commit has not
-  run; run 42 reused run 40's stages up to the routed top.
 * The top holds 7,152 hold buffers, against the plan's aim of well under
-  2,000: the chain restitch after the tree and the delay cells for its
-  hold repair, which reached 1,481 in run 30, slowed detailed routing and
-  are off.
+  2,000. Chains that keep each clock gate's flops together in 5.4 um
+  tiles, with delay cells in the tree step's hold repair, gave 2,346 and
+  passed sign-off in run 45, but are not the default yet.
 * The lanes' timing view reads the lane-to-decision paths about 7 ps
   better than the lanes' own netlist does; the ECO's margin covers that
   on the paths that it mends.
 * The scan shift simulation has no delays.
 
 Power on the sign-off's workload is 71.4 mW for the top with its lanes and
-15.0 mW for one lane (run 42), estimates since the SRAM views are typical
+15.0 mW for one lane (run 43), estimates since the SRAM views are typical
 only.

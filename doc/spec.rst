@@ -635,11 +635,20 @@ hold repair (``TXS_HOLD_DELAY_CELLS=1``), the routed top of run 30 held
 1,481 hold buffers, against 7,578 in run 24 (``runs/top_hold_buffers.rst``,
 ``runs/top_last_misses.rst``). Every run with those two settings (runs
 27, 30, 34 and 36) routed more slowly than run 24, and runs 30 and 36
-left their last markers among the cost tables north of lane 0; which of
-the two causes that is not separated. The flow has both off since
+left their last markers among the cost tables north of lane 0; run 41
+showed the restitch alone doing so. The flow has both off since
 ``92c5348``, and the top
 is buffered for hold as in run 24 (run 40: 6,785 hold buffers on the tree
-database), above the plan's aim of well under 2,000. In run 16 no leaf
+database), above the plan's aim of well under 2,000. Most of them stand on
+scan inputs fed from a flop under another clock gate, which loses most of
+the common clock path. With ``TXS_SCAN_TILE=5.4`` the chains are stitched
+at placement so that each gate's flops follow each other within 5.4 um
+tiles of a column (``flow/common/scan_stitch.tcl``); with that and the
+delay cells, run 45's routed top held 2,346 hold buffers, routed in eight
+passes 24 minutes sooner than run 40 and passed every sign-off check but
+``record`` (against run 40's figures), but the setting
+stays off by default until one ``make signoff`` from a clean checkout has
+built it (``runs/top_hold_buffers.rst``). In run 16 no leaf
 needed a delay, and the
 registers saw ``core_clk`` at 362.8 to 428.4 ps. The repair's own count
 of its hold buffers wraps, and the figures of 810 to 905 hold buffers once

@@ -8,54 +8,58 @@ the routed lane (hold at the fast corner). Runs 9 and 10 are the flow's
 figures, run 11 the sign-off's (hold at its worst corner, SS) on a layout that was then dropped, the top's cell area counting the lanes' abstracts as macros. Overflow and DRC stay empty until
 a run reaches global and detailed routing.
 
-=====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
-Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Cell area    Record
-=====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
-1      linnet_txs  global placement     -265.7    -17,520    -99.2    not run   n/a    3,546 um2    ``top_spine.rst``
-2      linnet_txs  global placement     -118.0    -2,544     -112.1   not run   n/a    3,450 um2    ``top_decision_input.rst``
-3      linnet_txs  global placement     +15.2     0          -112.8   not run   n/a    3,471 um2    ``top_decision_input.rst``
-4      txs_lane    global placement     -46.4     -505.5     -5.1     not run   n/a    1,465 um2    ``lane_place.rst``
-5      linnet_txs  global placement     +19.6     0          -112.2   not run   n/a    3,389 um2    ``broadcast_clones.rst``
-6      txs_lane    global placement     -11.8     -46.7      -4.1     not run   n/a    1,471 um2    ``lane_place.rst``
-7      txs_lane    GDS, sign-off        +6.5      0          +2.4     0         0      1,551 um2    ``lane_route.rst``
-8      txs_lane    GDS, sign-off        +8.2      0          +4.0     0         0      1,549 um2    ``lane_signoff.rst``
-9      linnet_txs  clock tree           +0.5      0          +10.0    not run   n/a    19,138 um2   ``top_clock_tree.rst``
-10     linnet_txs  global route         +12.5     0          -63.6    392       n/a    19,138 um2   ``top_route.rst``
-11     linnet_txs  GDS, sign-off        -166.2    -5,754.6   -290.4   392       1      19,613 um2   ``top_first_signoff.rst``
-12     linnet_txs  GDS, sign-off        -33.0     -51.5      +4.4     0         4      19,677 um2   ``top_rebuild.rst``
-13     txs_lane    GDS, sign-off        +13.8     0          +6.8     0         0      1,526 um2    ``lane_three_lanes.rst``
-14     linnet_txs  global placement     +21.3     0          -120.2   not run   n/a    3,318 um2    ``top_three_lanes.rst``
-15     linnet_txs  global route         -5.3      0          -119.9   4,939     n/a    3,339 um2    ``top_three_lanes.rst``
-16     linnet_txs  global route         +2.8      0          -33.8    0         n/a    3,326 um2    ``top_three_lanes.rst``
-17     linnet_txs  clock tree           +4.3      0          -63.5    not run   n/a    3,326 um2    ``top_three_lanes.rst``
-18     linnet_txs  detailed route [a]   +10.2     0          +9.1     0         383    3,326 um2    ``top_three_lanes.rst``
-19     linnet_txs  detailed route [b]   +10.2     0          +9.1     0         751    3,326 um2    ``top_detailed_route.rst``
-20     linnet_txs  detailed route [b]   +0.5      0          +8.0     0         17     3,326 um2    ``top_detailed_route.rst``
-21     linnet_txs  GDS, sign-off        +6.2      0          -0.4     0         0      4,157 um2    ``top_detailed_route.rst``
-22     linnet_txs  GDS, sign-off        +5.8      0          +3.1     0         0      4,157 um2    ``top_last_misses.rst``
-23     linnet_txs  GDS, sign-off        +7.5      0          +2.8     0         0      4,179 um2    ``top_last_misses.rst``
-24     linnet_txs  GDS, sign-off        +6.0      0          +3.0     0         0      4,182 um2    ``top_last_misses.rst``
-25     linnet_txs  global route         +1.3      0          +10.0    21        n/a    not read     ``top_hold_buffers.rst``
-26     linnet_txs  global route         +12.5     0          +7.8     0         n/a    3,899 um2    ``top_hold_buffers.rst``
-27     linnet_txs  detailed route [c]   +12.1     0          +10.0    0         2,335  3,799 um2    ``top_hold_buffers.rst``
-28     linnet_txs  global route         +9.9      0          +10.0    0         n/a    3,810 um2    ``top_last_misses.rst``
-29     linnet_txs  detailed route [d]   +8.1      0          +10.0    0         3,278  3,797 um2    ``top_last_misses.rst``
-30     linnet_txs  GDS, sign-off        +15.6     0          +3.5     0         6      3,797 um2    ``top_last_misses.rst``
-31     txs_lane    global placement     -1.1      -1.8       -4.3     not run   n/a    1,453 um2    ``xprop_netlist.rst``
-32     linnet_txs  clock tree [e]       -285.2    -32,734    -346.8   not run   n/a    3,669 um2    ``xprop_netlist.rst``
-33     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0      1,497 um2    ``xprop_netlist.rst``
-33     linnet_txs  global route         +8.8      0          +10.0    0         n/a    3,821 um2    ``xprop_netlist.rst``
-34     txs_lane    GDS                  +9.1      0          +6.7     0         0      1,497 um2    ``top_last_misses.rst``
-34     linnet_txs  detailed route [f]   +8.8      0          +10.0    0         93     3,821 um2    ``top_last_misses.rst``
-35     linnet_txs  detailed route [g]   n/a       n/a        n/a      0         611    n/a          ``top_last_misses.rst``
-36     linnet_txs  detailed route [f]   +10.3     0          +10.0    0         47     3,790 um2    ``top_last_misses.rst``
-38     linnet_txs  detailed route [f]   +7.0      0          +10.1    0         3,797  3,688 um2    ``top_last_misses.rst``
-40     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0      1,497 um2    ``top_last_misses.rst``
-40     linnet_txs  GDS, sign-off        +2.3      0          +3.1     0         0      4,172 um2    ``top_last_misses.rst``
-41     linnet_txs  detailed route [f]   +8.0      0          +10.0    0         419    3,894 um2    ``top_last_misses.rst``
-42     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0      1,497 um2    ``top_last_misses.rst``
-42     linnet_txs  GDS, sign-off        +10.1     0          +3.1     0         0      4,172 um2    ``top_last_misses.rst``
-=====  ==========  ===================  ========  =========  =======  ========  =====  ===========  ==============================
+=====  ==========  ===================  ========  =========  =======  ========  ======  ===========  ==============================
+Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  DRC     Cell area    Record
+=====  ==========  ===================  ========  =========  =======  ========  ======  ===========  ==============================
+1      linnet_txs  global placement     -265.7    -17,520    -99.2    not run   n/a     3,546 um2    ``top_spine.rst``
+2      linnet_txs  global placement     -118.0    -2,544     -112.1   not run   n/a     3,450 um2    ``top_decision_input.rst``
+3      linnet_txs  global placement     +15.2     0          -112.8   not run   n/a     3,471 um2    ``top_decision_input.rst``
+4      txs_lane    global placement     -46.4     -505.5     -5.1     not run   n/a     1,465 um2    ``lane_place.rst``
+5      linnet_txs  global placement     +19.6     0          -112.2   not run   n/a     3,389 um2    ``broadcast_clones.rst``
+6      txs_lane    global placement     -11.8     -46.7      -4.1     not run   n/a     1,471 um2    ``lane_place.rst``
+7      txs_lane    GDS, sign-off        +6.5      0          +2.4     0         0       1,551 um2    ``lane_route.rst``
+8      txs_lane    GDS, sign-off        +8.2      0          +4.0     0         0       1,549 um2    ``lane_signoff.rst``
+9      linnet_txs  clock tree           +0.5      0          +10.0    not run   n/a     19,138 um2   ``top_clock_tree.rst``
+10     linnet_txs  global route         +12.5     0          -63.6    392       n/a     19,138 um2   ``top_route.rst``
+11     linnet_txs  GDS, sign-off        -166.2    -5,754.6   -290.4   392       1       19,613 um2   ``top_first_signoff.rst``
+12     linnet_txs  GDS, sign-off        -33.0     -51.5      +4.4     0         4       19,677 um2   ``top_rebuild.rst``
+13     txs_lane    GDS, sign-off        +13.8     0          +6.8     0         0       1,526 um2    ``lane_three_lanes.rst``
+14     linnet_txs  global placement     +21.3     0          -120.2   not run   n/a     3,318 um2    ``top_three_lanes.rst``
+15     linnet_txs  global route         -5.3      0          -119.9   4,939     n/a     3,339 um2    ``top_three_lanes.rst``
+16     linnet_txs  global route         +2.8      0          -33.8    0         n/a     3,326 um2    ``top_three_lanes.rst``
+17     linnet_txs  clock tree           +4.3      0          -63.5    not run   n/a     3,326 um2    ``top_three_lanes.rst``
+18     linnet_txs  detailed route [a]   +10.2     0          +9.1     0         383     3,326 um2    ``top_three_lanes.rst``
+19     linnet_txs  detailed route [b]   +10.2     0          +9.1     0         751     3,326 um2    ``top_detailed_route.rst``
+20     linnet_txs  detailed route [b]   +0.5      0          +8.0     0         17      3,326 um2    ``top_detailed_route.rst``
+21     linnet_txs  GDS, sign-off        +6.2      0          -0.4     0         0       4,157 um2    ``top_detailed_route.rst``
+22     linnet_txs  GDS, sign-off        +5.8      0          +3.1     0         0       4,157 um2    ``top_last_misses.rst``
+23     linnet_txs  GDS, sign-off        +7.5      0          +2.8     0         0       4,179 um2    ``top_last_misses.rst``
+24     linnet_txs  GDS, sign-off        +6.0      0          +3.0     0         0       4,182 um2    ``top_last_misses.rst``
+25     linnet_txs  global route         +1.3      0          +10.0    21        n/a     not read     ``top_hold_buffers.rst``
+26     linnet_txs  global route         +12.5     0          +7.8     0         n/a     3,899 um2    ``top_hold_buffers.rst``
+27     linnet_txs  detailed route [c]   +12.1     0          +10.0    0         2,335   3,799 um2    ``top_hold_buffers.rst``
+28     linnet_txs  global route         +9.9      0          +10.0    0         n/a     3,810 um2    ``top_last_misses.rst``
+29     linnet_txs  detailed route [d]   +8.1      0          +10.0    0         3,278   3,797 um2    ``top_last_misses.rst``
+30     linnet_txs  GDS, sign-off        +15.6     0          +3.5     0         6       3,797 um2    ``top_last_misses.rst``
+31     txs_lane    global placement     -1.1      -1.8       -4.3     not run   n/a     1,453 um2    ``xprop_netlist.rst``
+32     linnet_txs  clock tree [e]       -285.2    -32,734    -346.8   not run   n/a     3,669 um2    ``xprop_netlist.rst``
+33     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0       1,497 um2    ``xprop_netlist.rst``
+33     linnet_txs  global route         +8.8      0          +10.0    0         n/a     3,821 um2    ``xprop_netlist.rst``
+34     txs_lane    GDS                  +9.1      0          +6.7     0         0       1,497 um2    ``top_last_misses.rst``
+34     linnet_txs  detailed route [f]   +8.8      0          +10.0    0         93      3,821 um2    ``top_last_misses.rst``
+35     linnet_txs  detailed route [g]   n/a       n/a        n/a      0         611     n/a          ``top_last_misses.rst``
+36     linnet_txs  detailed route [f]   +10.3     0          +10.0    0         47      3,790 um2    ``top_last_misses.rst``
+38     linnet_txs  detailed route [f]   +7.0      0          +10.1    0         3,797   3,688 um2    ``top_last_misses.rst``
+40     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0       1,497 um2    ``top_last_misses.rst``
+40     linnet_txs  GDS, sign-off        +2.3      0          +3.1     0         0       4,172 um2    ``top_last_misses.rst``
+41     linnet_txs  detailed route [f]   +8.0      0          +10.0    0         419     3,894 um2    ``top_last_misses.rst``
+42     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0       1,497 um2    ``top_last_misses.rst``
+42     linnet_txs  GDS, sign-off        +10.1     0          +3.1     0         0       4,172 um2    ``top_last_misses.rst``
+43     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0       1,497 um2    ``top_last_misses.rst``
+43     linnet_txs  GDS, sign-off        +10.1     0          +3.1     0         0       4,172 um2    ``top_last_misses.rst``
+44     linnet_txs  detailed route [f]   +8.1      0          +7.4     0         10,797  4,033 um2    ``top_hold_buffers.rst``
+45     linnet_txs  GDS, sign-off        +13.2     0          +6.0     0         0       3,898 um2    ``top_hold_buffers.rst``
+=====  ==========  ===================  ========  =========  =======  ========  ======  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
 ``abd3dd9``. Run 5 merges the broadcast copies and run 6 splits the quant
@@ -177,3 +181,15 @@ no row (``top_last_misses.rst``). Run 42 runs the ECO and every later stage of
 ``make signoff`` again in run 40's folder with commit ``d9dde75`` (ECO
 setup margin 10 ps, run 40's figures recorded), with the sign-off's
 figures: SIGNOFF PASS at both levels.
+
+Run 43 is one ``make signoff`` from a clean checkout of commit
+``de7c9f3`` on eight cores (3 h 6 min 31 s), with the sign-off's figures:
+SIGNOFF PASS at both levels, the same databases and figures as run 42.
+Run 44 builds the tree step, global route and detailed routing of
+``de7c9f3`` with ``TXS_HOLD_DELAY_CELLS=1`` on run 40's placement, seven
+threads in detailed routing; it was stopped in its second pass, and DRC
+counts the markers after its first. Run 45 builds the top of ``de7c9f3``
+with ``TXS_SCAN_TILE=5.4 TXS_HOLD_DELAY_CELLS=1`` from run 40's input
+placement on, through the ECO, GDS and ``scripts/signoff.sh``, with the
+thread counts of ``make signoff``; its sign-off fails ``record`` alone
+(run 40's figures) and passes with ``--record``.

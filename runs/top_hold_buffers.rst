@@ -1,5 +1,5 @@
-Top: hold buffers, chains stitched by leaf and delay cells (runs 25 to 27)
-==========================================================================
+Top: hold buffers, chains stitched by leaf or by gate, and delay cells (runs 25 to 27, 44 and 45)
+=================================================================================================
 
 The plan aims at well under 2,000 hold buffers at the top. Run 23 (release
 1.0) held 7,295, 4,378 of them on ``core_clk`` scan inputs
@@ -60,29 +60,29 @@ stock list.
 Figures
 -------
 
-===========================================  ==========  =========  =========  =========
-Figure                                       529dbe1     run 25     run 26     run 27
-===========================================  ==========  =========  =========  =========
-Chains                                       location    leaves,    leaves,    leaves,
-                                                         columns    tours      tours
-Delay cells in the tree step's repair        no          no         no         yes
-Scan connections on one leaf                 1,040       4,597      4,598      4,598
-Scan wire                                    15,368 um   30,391 um  21,290 um  21,290 um
-Hold buffers after the tree step             7,103       3,321      3,512      1,480
-- ``core_clk`` scan inputs                   4,018       325        477        349
-- ``core_clk`` data inputs                   990         939        966        466
-- ``cfg_clk`` data inputs                    991         978        979        286
-- ``cfg_clk`` scan inputs                    134         133        133        128
-- memory pins                                521         546        547        214
-- output ports                               363         363        363        32
-Global route overflow                        0           21         0          0
-Global route wire length                     292,549 um  311,196 um 293,851 um 285,333 um
-Setup / hold after the global-route repair   +10.5 /     +1.3 /     +12.5 /    +12.1 /
-                                             +5.4 ps     +10.0 ps   +7.8 ps    +10.0 ps
-Hold buffers after global route              7,578       not read   3,670      1,519
-Scan shift on the global-route database     not run     not run    PASS       PASS
+===========================================  ==========  ==========  ==========  ==========
+Figure                                       529dbe1     run 25      run 26      run 27
+===========================================  ==========  ==========  ==========  ==========
+Chains                                       location    leaves,     leaves,     leaves,
+                                                         columns     tours       tours
+Delay cells in the tree step's repair        no          no          no          yes
+Scan connections on one leaf                 1,040       4,597       4,598       4,598
+Scan wire                                    15,368 um   30,391 um   21,290 um   21,290 um
+Hold buffers after the tree step             7,103       3,321       3,512       1,480
+- ``core_clk`` scan inputs                   4,018       325         477         349
+- ``core_clk`` data inputs                   990         939         966         466
+- ``cfg_clk`` data inputs                    991         978         979         286
+- ``cfg_clk`` scan inputs                    134         133         133         128
+- memory pins                                521         546         547         214
+- output ports                               363         363         363         32
+Global route overflow                        0           21          0           0
+Global route wire length                     292,549 um  311,196 um  293,851 um  285,333 um
+Setup / hold after the global-route repair   +10.5 /     +1.3 /      +12.5 /     +12.1 /
+                                             +5.4 ps     +10.0 ps    +7.8 ps     +10.0 ps
+Hold buffers after global route              7,578       not read    3,670       1,519
+Scan shift on the global-route database      not run     not run     PASS        PASS
 (``scripts/check_scan_shift.sh``)
-===========================================  ==========  =========  =========  =========
+===========================================  ==========  ==========  ==========  ==========
 
 Of run 27's 1,519 hold buffers, 1,478 are ``HB4xp67_ASAP7_75t_R``, 40
 ``BUFx2_ASAP7_75t_R`` and one ``BUFx4_ASAP7_75t_SL``. The delay cells
@@ -100,3 +100,154 @@ detailed routing, on seven threads, was stopped in its fourth pass, after
 and 1,934); whether it converges as run 24's did is not known. Sign-off has not yet read a layout with ``HB4xp67`` cells; the
 kit's Liberty and layout have them, and the slew, setup and hold of
 paths through them are the sign-off's to judge at SS and FF.
+
+
+Runs 44 and 45: the delay cells alone, and chains kept by gate in tiles
+-----------------------------------------------------------------------
+
+Run 40, the ``make signoff`` of ``92c5348``, was built with both switches
+off and holds 7,152 hold buffers on its routed top. Runs 27, 30, 34, 36
+and 41 routed more slowly with the restitch, which lengthens the scan wire
+among the cost tables (``runs/top_last_misses.rst``).
+
+Which scan inputs need buffers. ``scripts/scan_pairs.tcl`` reads run 40's
+tree database, takes its 6,752 tree-step hold buffers out (loads moved to
+each buffer's input; those on a port stay), estimates the wires from
+placement, reads the flow's SDC as the tree step does, and writes each scan
+flop's hold slack at its scan input with the flop that drives it, its leaf
+and its clock gate. Under the repair's margin of 10 ps lie:
+
+==============================================  ==========  ====================
+Scan input fed from a flop                      inputs      under 10 ps
+==============================================  ==========  ====================
+on the same leaf                                953         46
+on another leaf of the same clock gate          484         60
+under another clock gate, or a free register    3,730       2,174
+==============================================  ==========  ====================
+
+Pairs under two gates lose most of their common clock path, so the 5%
+derates of both branches count against hold, and the cost tables' gates
+arrive later than the free registers (a mean of 264 ps against 239 ps at
+the scan flops in this reading). ``scripts/scan_order_model.py`` takes
+these shares by class of pair, and for the pairs under two gates by their
+difference of clock arrival in 5 ps steps, and applies them to other
+orders of the same flops at the same places:
+
+==============================  ======================  ============  ===================
+Order                           inputs expected under   scan wire     of which among the
+                                the margin                            cost tables
+==============================  ======================  ============  ===================
+columns (as stitched)           2,233                   17,515 um     4,692 um
+leaf tours (the restitch)       524                     21,310 um     9,951 um
+gates within tiles of 2.7 um    1,312                   17,684 um     4,477 um
+gates within tiles of 5.4 um    1,107                   19,588 um     5,630 um
+gates within tiles of 10.8 um   895                     22,434 um     7,791 um
+==============================  ======================  ============  ===================
+
+The restitch owes its low count to the leaf tours, which double the scan
+wire among the cost tables, where runs 30 and 36 left their last markers.
+Commit ``de7c9f3`` adds ``TXS_SCAN_TILE``: the chains are stitched at
+placement as before, in 10.8 um columns, but within each tile of that
+many um of a column's height the flops of one clock gate follow each
+other, starting with the gate that ended the tile before
+(``flow/common/scan_stitch.tcl``). It needs no tree, because a gated flop
+hangs on its gate's output before the tree is built, and the placer and
+every later stage see the chains as they stay.
+
+Run 44 builds the tree step, global route and detailed routing of
+``de7c9f3`` with ``TXS_HOLD_DELAY_CELLS=1`` alone on run 40's placement
+(its databases copied in, eight threads a stage and seven in detailed
+routing, ``taskset -c 8-14``). It was stopped in its second pass of
+detailed routing, to free the cores for run 45. Run 45 builds
+``de7c9f3`` with ``TXS_SCAN_TILE=5.4`` and ``TXS_HOLD_DELAY_CELLS=1`` from
+run 40's input placement (``3_2_place_iop.odb``) on: global placement with
+the new chains, the tree step, global route, detailed routing, the timing
+ECO, GDS, the hand-off views and ``scripts/signoff.sh``, with the thread
+counts of ``make signoff``. Run 40's stages before global placement read
+neither switch.
+
+===============================================  ================  ================  ================
+Figure                                           run 40            run 44            run 45
+===============================================  ================  ================  ================
+Chains                                           columns           columns           gates in
+                                                                                     5.4 um tiles
+Delay cells in the tree step's repair            no                yes               yes
+Scan inputs under 10 ps without hold buffers     2,284             as run 40         842
+Scan wire (flop to flop, tree database)          15,117 um         as run 40         17,862 um
+- among the cost tables                          4,170 um          as run 40         5,074 um
+Register clock arrival at SS, tree step          361.1 to          361.1 to          367.7 to
+                                                 413.9 ps          413.9 ps          427.3 ps
+Hold buffers after the tree step                 6,785             3,678             2,246
+- ``core_clk`` scan inputs                       4,033             2,764             1,125
+- ``core_clk`` data inputs                       739               240               358
+- ``cfg_clk`` data and scan inputs               1,126             425               424
+- memory pins                                    486               208               212
+- output ports                                   363               22                22
+Global route: overflow, usage, wire length       0, 28.52%,        0, 26.96%,        0, 27.03%,
+                                                 302,354 um        283,642 um        284,084 um
+Setup / hold after the global-route repair       -2.8 / +9.0 ps    +8.1 / +7.4 ps    +11.7 / +10.0 ps
+Hold buffers on the routed top                   7,152             not routed        2,346
+Detailed routing, markers by pass                11,332, 2,476,    10,797, then      10,483, 2,116,
+                                                 1,818, 165, 97,   stopped           1,912, 158, 12,
+                                                 23, 14, 0                           1, 1, 0
+Detailed routing time (seven threads)            2 h 2 min         not finished      1 h 38 min
+Timing ECO: swaps, setup / hold after            56, +10.1 /       not run           30, +13.2 /
+                                                 +3.1 ps                             +6.0 ps
+Sign-off of the top                              PASS              not run           FAIL, record
+                                                                                     only
+Cell area, routed wire (sign-off figures)        4,172.4 um2,      not run           3,897.8 um2,
+                                                 246,943 um                          234,510 um
+IR drop VDD / VSS                                0.90 / 0.88%      not run           1.17 / 1.01%
+Worst slew (SS)                                  300.5 ps          not run           298.5 ps
+Flat timing: setup at SS / hold at FF            +2.7 / +3.1 ps    not run           +10.0 / +3.8 ps
+SLVT share over all levels                       10.3%             not run           11.1%
+===============================================  ================  ================  ================
+
+From the timing ECO on, the first column is run 42's, which ran the ECO
+(10 ps of setup margin, as in run 45) and every later stage again on run
+40's routed top; its sign-off compares against run 40's recorded figures.
+Run 45's sign-off (``signoff run signoff/linnet_txs.toml``) passed 28
+checks and failed ``record`` alone, against run 40's figures:
+
+.. code-block:: text
+
+   FAIL  record       14 of 16 items passed, 0 s
+           fail cell_area_um2: 3897.8, recorded as 4172.4 (within 83.4)
+           fail wire_length_um: 2.3451e+05, recorded as 2.4694e+05 (within 4.94e+03)
+   SIGNOFF FAIL linnet_txs (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lane's sign-off gave SIGNOFF PASS (27), and of the project's checks
+nine passed and the top's sign-off failed (on ``record``): latency,
+four-state on the RTL and the routed netlists, scan shift through all
+eight chains of the routed top (and two of the lane), flat timing and the
+floorplan check on the placed and the routed top. The sign-off's worst
+setup path at SS is lane 0's ``res_valid`` to
+``u_decision.base_eob_in_q[12]`` (+13.2 ps), its worst hold at FF
+``u_decision.cost_q[41]`` to ``u_decision.best_q[120]`` (+6.0 ps).
+A second sign-off of run 45's top with ``--record`` (``signoff run
+signoff/linnet_txs.toml --record``) gave ``SIGNOFF PASS linnet_txs: 28
+passed; not applicable: lock, frozen, antenna, rebuilt, faults, record``
+and wrote, in that run's checkout only, these figures in place of run
+40's: ``cell_area_um2`` 3897.8, ``wire_length_um`` 234510,
+``setup_slack_ns`` 0.013245, ``hold_slack_ns`` 0.006001 and ``power_mw``
+71.3129. ``runs/signoff.csv`` here keeps run 40's, which the default flow
+builds.
+
+Reading. The delay cells alone halve the tree step's hold buffers and
+shorten the global routes by 6%, and run 44's first pass read fewer
+markers than run 40's. With the chains kept by gate as well, the scan
+inputs that need buffers fall from 2,284 to 842 and the hold buffers on
+the routed top from 7,152 to 2,346, and detailed routing reached no
+marker in eight passes, 24 minutes sooner than run 40. The plan's aim of
+well under 2,000 is still missed: besides 1,186 scan-input buffers, 424
+stand on ``cfg_clk`` inputs for its 120 ps of uncertainty and 212 on the
+memories' 50 ps of hold, which no chain order changes. Read on run 45's
+own tree, the model expects 839 scan inputs within the margin for its
+5.4 um tiles, where 842 are, and 661 for tiles of 10.8 um, for 16% more
+scan wire (21,463 um against 18,449) and 44% more among the cost tables
+(7,423 um against 5,139); that was not run.
+
+Neither setting is a default yet: both stay off in ``flow/linnet_txs/config.mk``
+until one ``make signoff`` from a clean checkout has built them (``make
+signoff TXS_SCAN_TILE=5.4 TXS_HOLD_DELAY_CELLS=1``), with run 45's
+figures recorded first so that ``record`` compares against them.
