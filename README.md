@@ -136,9 +136,14 @@ Open:
 - Sign-off on the lanes' timing view reads the lane-to-decision paths
   better than the flat timing with the lanes' own netlist and wires: by
   6.4 ps in run 40 and 7.4 ps in run 43 (+10.1 ps against +2.7 ps), by
-  3.2 ps in run 45. The ECO's 10 ps setup margin covers that gap on the
-  paths that it mends; the cause is not found, and the view's accuracy
-  is not otherwise bounded.
+  3.2 ps in run 45. On run 43's worst path (lane 1's `res_eob[3]` to
+  `u_decision.base_eob_in_q[2]`) the two agree at the lane's pin within
+  3.5 ps, the view being later, and part in the next stage, where the
+  lane's `BUFx2` output buffer drives 20.7 fF of top wire into an
+  `AO222x2`: 135.2 ps flat against 124.4 ps on the view. Why the delay
+  calculation across that boundary differs was not read further. The
+  ECO's 10 ps setup margin covers the gap on the paths that it mends;
+  the view's accuracy is not otherwise bounded.
 - The scan shift simulation has no delays, so it proves order and polarity,
   not shift timing.
 - The cost tables sit in the open rows north of lane 0, not in the spine's
