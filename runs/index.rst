@@ -59,6 +59,7 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 43     linnet_txs  GDS, sign-off        +10.1     0          +3.1     0         0       4,172 um2    ``top_last_misses.rst``
 44     linnet_txs  detailed route [f]   +8.1      0          +7.4     0         10,797  4,033 um2    ``top_hold_buffers.rst``
 45     linnet_txs  GDS, sign-off        +13.2     0          +6.0     0         0       3,898 um2    ``top_hold_buffers.rst``
+46     linnet_txs  detailed route [f]   +5.9      0          +8.1     0         69      3,874 um2    ``top_hold_buffers.rst``
 =====  ==========  ===================  ========  =========  =======  ========  ======  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -192,4 +193,6 @@ counts the markers after its first. Run 45 builds the top of ``de7c9f3``
 with ``TXS_SCAN_TILE=5.4 TXS_HOLD_DELAY_CELLS=1`` from run 40's input
 placement on, through the ECO, GDS and ``scripts/signoff.sh``, with the
 thread counts of ``make signoff``; its sign-off fails ``record`` alone
-(run 40's figures) and passes with ``--record``.
+(run 40's figures) and passes with ``--record``. Run 46 builds the top as run 45 with
+``TXS_SCAN_TILE=10.8`` up to detailed routing, which was stopped in its
+sixth pass; DRC counts the markers after its fifth.

@@ -1,5 +1,5 @@
-Top: hold buffers, chains stitched by leaf or by gate, and delay cells (runs 25 to 27, 44 and 45)
-=================================================================================================
+Top: hold buffers, chains stitched by leaf or by gate, and delay cells (runs 25 to 27 and 44 to 46)
+===================================================================================================
 
 The plan aims at well under 2,000 hold buffers at the top. Run 23 (release
 1.0) held 7,295, 4,378 of them on ``core_clk`` scan inputs
@@ -251,3 +251,46 @@ Neither setting is a default yet: both stay off in ``flow/linnet_txs/config.mk``
 until one ``make signoff`` from a clean checkout has built them (``make
 signoff TXS_SCAN_TILE=5.4 TXS_HOLD_DELAY_CELLS=1``), with run 45's
 figures recorded first so that ``record`` compares against them.
+
+Run 46: tiles of 10.8 um
+------------------------
+
+Run 46 builds the top of ``a758381`` (the flow of ``de7c9f3``) as run 45
+did, with ``TXS_SCAN_TILE=10.8 TXS_HOLD_DELAY_CELLS=1``, from run 40's
+input placement into detailed routing (eight threads a stage, seven in
+detailed routing, ``taskset -c 0-7``). It was stopped in its sixth pass
+of detailed routing, to leave room for this record; the ECO and sign-off
+were not run.
+
+==============================================  ================  ================
+Figure                                          run 45 (5.4 um)   run 46 (10.8 um)
+==============================================  ================  ================
+Scan inputs under 10 ps without hold buffers    842               502
+Scan wire (flop to flop, tree database)         17,862 um         20,714 um
+- among the cost tables                         5,074 um          7,239 um
+Hold buffers after the tree step                2,246             2,117
+- ``core_clk`` scan inputs                      1,125             949
+- ``core_clk`` data inputs                      358               494
+Global route: overflow, usage, wire length      0, 27.03%,        0, 27.35%,
+                                                284,084 um        287,042 um
+Setup / hold after the global-route repair      +11.7 / +10.0 ps  +5.9 / +8.1 ps
+Hold buffers after global route                 2,346             2,224
+Cell area (no taps or fillers)                  3,897.8 um2       3,874.3 um2
+Detailed routing, markers by pass               10,483, 2,116,    11,301, 2,268,
+                                                1,912, 158, 12,   1,946, 205, 69,
+                                                1, 1, 0           then stopped
+Detailed routing time (seven threads)           1 h 38 min,       1 h 40 min for
+                                                eight passes      five passes
+==============================================  ================  ================
+
+The model's 661 for this order (read on run 45's tree) came out at 502
+on run 46's own tree, but the data inputs that need buffers rose with
+the new placement, so the hold buffers fell by 5% only, and the repair on
+the global routes stopped 1.9 ps short of its hold margin. The aim of
+well under 2,000 is not reached by chain order alone; the classes left
+are the scan inputs (1,001 after global route), the data inputs of
+``core_clk`` registers (548), those of ``cfg_clk`` (282) and the
+memories' pins (207). Its first five passes of detailed routing took as
+long as run 40's (17.2, 27.5, 21.7, 21.2 and 12.8 minutes) and left more
+markers than run 45's after the fourth and fifth (205 and 69 against 158
+and 12), so the wider tiles buy little and route no faster.

@@ -51,7 +51,7 @@ runs 36 to 43):
 - Clock gates driving their 13 registers directly (`TXS_GATE_DIRECT_SINKS`,
   `cbafa4a`) made the router's first passes worse (run 38) and are off.
 
-Hold buffers (`runs/top_hold_buffers.rst`, runs 44 and 45): on run 40's
+Hold buffers (`runs/top_hold_buffers.rst`, runs 44 to 46): on run 40's
 tree, 2,174 of the 3,730 scan inputs fed from a flop under another clock
 gate lay within the repair's 10 ps margin, against 46 of the 953 fed
 from a flop on the same leaf. Since `de7c9f3`, `TXS_SCAN_TILE` keeps each
@@ -69,7 +69,7 @@ signoff` from a clean checkout has built them.
 **RTL freeze: commit `f14807c`**, with one change since, named in its
 commit for a failing test: `4a1382d` (the lane sums' cleared operand, for
 the netlist four-state check). Runs 13 to 30 are built from `f14807c`'s
-RTL, runs 33 to 45 from the current RTL.
+RTL, runs 33 to 46 from the current RTL.
 
 The figures below are run 43's (one `make signoff` of `de7c9f3`; every
 stage on eight threads and the top's detailed routing on seven) unless
@@ -129,10 +129,10 @@ Open:
   default until one `make signoff` from a clean checkout has built them,
   with their figures recorded for `record`; 2,346 still misses the aim,
   and of them 424 meet `cfg_clk`'s 120 ps of uncertainty and 212 the
-  memories' 50 ps of hold. On run 45's tree, `scripts/scan_order_model.py`
-  expects tiles of 10.8 um to take the scan inputs within the margin
-  from 842 to 661, for 16% more scan wire and 44% more among the cost
-  tables; not run.
+  memories' 50 ps of hold. Tiles of 10.8 um (run 46) took the scan inputs
+  within the margin from 842 to 502 but the hold buffers only to 2,224
+  at global route, since more data inputs needed them on the new
+  placement, and routed no faster (stopped in its sixth pass).
 - Sign-off on the lanes' timing view reads the lane-to-decision paths
   better than the flat timing with the lanes' own netlist and wires: by
   6.4 ps in run 40 and 7.4 ps in run 43 (+10.1 ps against +2.7 ps), by
