@@ -3,7 +3,7 @@ Top: detailed routing to convergence (runs 19 to 21)
 
 Runs 19 to 21 take the three-lane top of runs 16 to 18 (RTL of commit
 ``f14807c``, placement and clock tree of run 18) through detailed routing.
-Run 18's detailed routing had been stopped by the end of a session after
+Run 18's detailed routing had been stopped, unfinished, after
 five passes with 383 markers. Global route ran on eight threads and
 detailed routing on seven in all three runs.
 

@@ -135,7 +135,7 @@ Detailed routing
 ----------------
 
 Run 18's detailed routing started at 01:06 on twelve threads and had not
-ended when the session's runs stopped. Its first four passes:
+ended when the machine's runs were stopped. Its first four passes:
 
 .. code-block:: text
 
