@@ -7,34 +7,57 @@ firmware over a 250 MHz register port on its west edge. This page gives what
 the chip needs to place, clock, power, test and bring up the block. Ports,
 registers and the handshakes are in the Linnet-TXS interface specification.
 
+Every figure on this page is from run 43, the ``make signoff`` of release
+1.3 (commit ``de7c9f3``), which signed off both levels, unless another run
+is named. The figures of earlier runs stay with their run records, the
+top's drop by run in ``runs/top_last_misses.rst`` (Static drop at the top,
+runs 21 to 43).
+
 Placement and pins
 ------------------
 
 The block is a strip of 302.4 x 75.6 um (22,861 um2, 4:1), under the
-23,300 um2 limit. Its core is 301.968 x 75.06 um in 278 rows, and the block
-starts at 54.6% of it on the placement of run 16. The Linnet-TXS
-specification (Floorplan) derives the outline from the placed contents of
-runs 13 and 14. Lane 0 sits in the south-west corner with open rows above
-it, lanes 1 and 2 are stacked at the east end, and the four bank halves
-stand along the north edge in the middle.
+23,300 um2 limit. Its core is 301.968 x 75.06 um in 278 rows. The
+Linnet-TXS specification (Floorplan) derives the outline, and the block
+was sized to start at 54.6% of its core (run 16's placement). Lane 0 sits
+in the south-west corner with open rows above it, lanes 1 and 2 are
+stacked at the east end, and the four bank halves stand along the north
+edge in the middle.
 
-Its pins are on three edges (positions in um from the die's south-west
-corner, as placed by the floorplan script):
+Its signal pins are on three edges (positions in um from the die's
+south-west corner, read from the hand-off LEF):
 
 ======  =====  =====  ==========================  ==========================================================
 Edge    Layer  Pins   Span                        Signals
 ======  =====  =====  ==========================  ==========================================================
-north   M5     66     x 150.5 to 162.5            ``coef_valid``, ``coef_ready``, ``coef_data``
-south   M5     130    x 120 to 195                ``dec_valid``, ``dec_ready``, ``dec_data``
-west    M4     100    y 38.99 to 74.33            clocks, resets, register port, ``scan_en``, scan chains
+north   M5     66     x 150.576 to 162.456        ``coef_valid``, ``coef_ready``, ``coef_data``
+south   M5     130    x 120.288 to 194.616        ``dec_valid``, ``dec_ready``, ``dec_data``
+west    M4     100    y 39.168 to 74.184          clocks, resets, register port, ``scan_en``, scan chains
 east                                              none
 ======  =====  =====  ==========================  ==========================================================
 
 The north pins stand over the gap between the two bank pairs, where the
 ingress is, and the west pins beside the open rows north of lane 0.
-Signals use M1 to M7 inside the block. The supply pins ``VDD`` and ``VSS``
-are the block's M8 and M9 straps, 1.6 um wide, M8 every 10.8 um and M9
-every 21.6 um, which the chip grid must join from above.
+Signals use M1 to M7 inside the block, and no top-level wire runs over a
+lane.
+
+Supply
+------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M8 and M9 straps, each
+1.6 um wide and running the full width or height of the core. Their
+centres, in um from the die's south-west corner:
+
+=====  =============================  ==============================
+Net    M8, 7 horizontal straps        M9, 14 vertical straps
+=====  =============================  ==============================
+VDD    y = 6.57 + 10.8 k (k = 0..6)   x = 9.216 + 21.6 k (k = 0..13)
+VSS    y = 2.97 + 10.8 k (k = 0..6)   x = 5.616 + 21.6 k (k = 0..13)
+=====  =============================  ==============================
+
+The chip grid must join them from above. Inside, the block's grid has M5
+pairs every 10.8 um, one more pair in the channel between the bank pairs
+and three pairs of its own over each bank half.
 
 Contents
 --------
@@ -51,24 +74,58 @@ Macro                   Count  Use                              Power for IR
 ``fakeregfile_64x64``   3      range costs, one in each lane    1.5 mW each
 ======================  =====  ===============================  =================
 
-The static drop is shared out as 2% at the top and 1% in the lane, 3% per
-rail in all. The lane of run 13 reads 0.78%, an estimate because the
-memories' power rests on typical-only views. The top of run 23 (release
-1.0), with three M5 supply pairs of its own over each bank half, reads
-1.26% on VDD and 1.36% on VSS, within its 2%; run 21, without them, read
-2.12% and 2.07%. The top of run 24 (release 1.1), on the same grid, reads
-2.82% on VDD (over its 2%) and 1.89% on VSS, worst at a clock buffer in
-the channel between the bank pairs, which one M5 pair fed. With the
-block's M5 pairs every 5.4 um the top of run 30 reads 0.88% on VDD and
-0.99% on VSS. The current grid has pairs every 10.8 um and one more pair
-in the channel; the top of run 40 reads 0.90% on VDD and 0.88% on VSS on
-it. The analysis feeds the block's M9 straps as ideal sources, so the chip's own drop up to the block's M8 and M9 supply pins
-comes on top of these figures.
+Power and IR drop
+-----------------
 
-With three lanes, eight 16x16 candidates take 768 cycles a block sustained,
-and the block holds ``coef_ready`` low while both coefficient banks are
-full. The bench on the three-lane RTL passes in the lane's sign-off of
-run 13 and measures 768 cycles a block (``workload``).
+The static drop is shared out as 2% at the top and 1% in the lane, 3% per
+rail in all. The analysis feeds the top's M9 straps (and the lane's M5
+supply pins) as ideal sources, so the chip's own drop up to the block's
+supply pins comes on top of these figures.
+
+===============  ===============================  =====================  =====================
+Level            Static drop VDD                  Static drop VSS        Power (workload, TT)
+===============  ===============================  =====================  =====================
+``txs_lane``     0.78% (limit 1%)                 0.73%                  15.0 mW
+``linnet_txs``   0.90% (limit 2%), at a core      0.88%                  71.4 mW with its
+                 clock buffer near (102.5, 37.3)                         three lanes
+===============  ===============================  =====================  =====================
+
+The power is the sign-off's on the bench's sustained run (``workload``),
+from activity without cell delays, so glitch power is left out. The
+memories' power and timing rest on typical-only views, so power and drop
+are estimates. Of the top's 71.4 mW, 66.3 mW is drawn by the lanes and
+the bank memories (the sign-off's macro power).
+
+Timing
+------
+
+The block is closed at 1.0 GHz on ``core_clk`` and 250 MHz on
+``cfg_clk``, setup at SS and hold at every corner, with 5% OCV, in the
+functional and the scan shift mode:
+
+=============================================  ====================================
+Figure                                         Run 43
+=============================================  ====================================
+Top setup at SS (sign-off, lanes as views)     +10.1 ps
+Top hold at FF                                 +3.1 ps
+Top setup at SS, flat with the lanes' netlist  +2.7 ps
+Lane setup at SS, hold at FF                   +9.1 ps, +6.7 ps
+Worst output setup, output hold                +92.4 ps at SS, +57.5 ps at FF
+Worst slew (limit 320 ps)                      300.5 ps at SS
+=============================================  ====================================
+
+The worst setup path runs from lane 1's ``res_eob[3]`` to the decision
+unit. The lanes' timing view reads such paths about 7 ps better than the
+flat timing does, and the timing ECO keeps 10 ps of setup margin for it.
+
+Clocks arrive at the block's registers, on average, after:
+
+============  ========  ========  ========
+Clock         SS        TT        FF
+============  ========  ========  ========
+``core_clk``  312.8 ps  234.1 ps  190.7 ps
+``cfg_clk``   67.1 ps   48.9 ps   38.6 ps
+============  ========  ========  ========
 
 Clocks and resets
 -----------------
@@ -87,15 +144,18 @@ so it needs no synchronizer outside. The host must hold ``cfg_req`` low
 while ``cfg_rst_n`` is low. The port budgets that the block is closed to
 are 400 ps outside on the coefficient port, 450 ps on the decision port and
 2.0 ns on the register port, counted from the mean clock arrival at the
-block's registers, with a BUFx2 driving each input and 5 fF on each output.
+block's registers (the table above), with a BUFx2 driving each input and
+5 fF on each output.
 
 A register access that goes to the core crosses to ``core_clk`` and back,
 so the host waits several ``cfg_clk`` cycles for ``cfg_ack``. The interface
 specification gives the bound by case (Register port, Access time). The
-register file now registers its read decode, which adds one ``core_clk``
-cycle to every core access but leaves the count in ``cfg_clk`` cycles as it
-was. The change answers the -33.0 ps setup miss of run 12 on the read path
-from ``u_bridge_core.access_address`` to ``u_regfile.access_read_data``.
+register file registers its read decode, which adds one ``core_clk`` cycle
+to every core access but leaves the count in ``cfg_clk`` cycles unchanged.
+
+With three lanes, eight 16x16 candidates take 768 cycles a block
+sustained, as the bench measures in the sign-off of both levels, and the
+block holds ``coef_ready`` low while both coefficient banks are full.
 
 Bring-up
 --------
@@ -119,42 +179,41 @@ Test
 
 ``scan_en`` high selects shift on eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Both clocks shift at 10 ns from their pins. The chains
-are stitched by location and balanced within 10%. Each lane carries two
-chain segments, so with three lanes six of the chains pass through a lane
-and two stay in the top. A chain that starts on ``cfg_clk`` flops crosses to
-``core_clk`` through a lockup latch. Every chain, in the top and in a lane,
-leaves through an AND with ``scan_en`` ahead of its port buffer, because
-its last flops have no reset. ``scan_out`` is therefore 0 in functional
-mode from power-up, and follows the chain while ``scan_en`` is high.
+are stitched by location and balanced within 10%, 647 flops each on the
+top. Each lane carries two chain segments, so with three lanes six of the
+chains pass through a lane and two stay in the top. A chain that starts on
+``cfg_clk`` flops crosses to ``core_clk`` through a lockup latch. Every
+chain, in the top and in a lane, leaves through an AND with ``scan_en``
+ahead of its port buffer, because its last flops have no reset.
+``scan_out`` is therefore 0 in functional mode from power-up, and follows
+the chain while ``scan_en`` is high. The scan shift simulation on the
+routed top has no delays, so it proves the order and polarity of every
+chain but not its shift timing.
 
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty at the slow, typical and fast
-corners, the scan netlist, SPEF and the SDC of each mode) are built by the
-Makefile from the routed database. ``make handoff`` built them from run
-43's routed top and routed lane, both signed off (SIGNOFF PASS), in one
-``make signoff`` from a clean checkout of release 1.3.
+``make handoff`` built the hand-off views from run 43's routed top and
+routed lane, both signed off, in ``build/handoff/``:
+
+==================================  ==============================================
+File (for each level)               Contents
+==================================  ==============================================
+``LEVEL.gds``                       layout (the top's holds its lanes)
+``LEVEL.lef``                       abstract with pins and supply straps
+``LEVEL_{slow,typical,fast}.lib``   timing at SS, TT and FF
+``LEVEL_{slow,typical,fast}.spef``  extracted parasitics at each corner
+``LEVEL.v``                         scan netlist
+``LEVEL_{func,shift}.sdc``          constraints of each mode
+==================================  ==============================================
 
 Open
 ----
 
-Both levels are signed off by one ``make signoff`` from a clean checkout
-of release 1.3 (run 43), and the project's checks pass. The top meets
-timing at every corner in both modes (setup +10.1 ps at SS, hold +3.1 ps
-at FF; the flat timing with the lanes' own netlist reads +2.7 ps of
-setup), IR drop (0.90% on VDD, 0.88% on VSS) and slew (worst 300.5 ps
-against 320 ps). Still open:
-
-* The top holds 7,152 hold buffers, against the plan's aim of well under
-  2,000. Chains that keep each clock gate's flops together in 5.4 um
-  tiles, with delay cells in the tree step's hold repair, gave 2,346 and
-  passed sign-off in run 45, but are not the default yet.
-* The lanes' timing view reads the lane-to-decision paths about 7 ps
-  better than the lanes' own netlist does; the ECO's margin covers that
-  on the paths that it mends.
-* The scan shift simulation has no delays.
-
-Power on the sign-off's workload is 71.4 mW for the top with its lanes and
-15.0 mW for one lane (run 43), estimates since the SRAM views are typical
-only.
+The top holds 7,152 hold buffers, against the plan's aim of well under
+2,000. Chains that keep each clock gate's flops together in 5.4 um tiles,
+with delay cells in the tree step's hold repair, gave 2,346 and passed
+sign-off once their figures were recorded (run 45), but are not the
+default yet. The gap of about 7 ps between the lanes' timing view and the
+lanes' own netlist (Timing) is bounded only by the ECO's margin, and only
+on the paths that the ECO mends.

@@ -77,3 +77,9 @@ estimates.
 
 Not checked here: the lane's timing inside the top (flat timing runs on
 the routed top).
+
+Bench in this sign-off
+----------------------
+
+The bench on the three-lane RTL passes in run 13's sign-off and measures
+768 cycles a block in its sustained run (``workload``).

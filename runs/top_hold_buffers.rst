@@ -294,3 +294,20 @@ memories' pins (207). Its first five passes of detailed routing took as
 long as run 40's (17.2, 27.5, 21.7, 21.2 and 12.8 minutes) and left more
 markers than run 45's after the fourth and fifth (205 and 69 against 158
 and 12), so the wider tiles buy little and route no faster.
+
+Where the hold buffers stand at release 1.3
+-------------------------------------------
+
+On run 40's tree, 2,174 of the 3,730 scan inputs fed from a flop under
+another clock gate lay within the repair's 10 ps margin, against 46 of the
+953 fed from a flop on the same leaf. Since ``de7c9f3``, ``TXS_SCAN_TILE``
+keeps each gate's flops together within tiles of a column when the chains
+are stitched at placement. Run 45 (``TXS_SCAN_TILE=5.4
+TXS_HOLD_DELAY_CELLS=1``, the stages from global placement on, on run
+40's input placement) has 2,346 hold buffers on its routed top, routed in
+eight passes in 1 h 38 min (run 40: 2 h 2 min), and passed every sign-off
+check of the top but ``record`` (cell area 3,897.8 um2 and wire 234,510 um
+against run 40's recorded 4,172.4 and 246,943), with SIGNOFF PASS once its
+figures were recorded, and 9 of the 10 project checks (all but the top's
+sign-off). Both settings stay off by default until one ``make signoff``
+from a clean checkout has built them, so release 1.3 (run 43) holds 7,152.
