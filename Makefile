@@ -243,7 +243,8 @@ top-broadcast:
 
 # Hand-off
 # GDS, LEF, Liberty and SPEF at each corner, the netlist with its scan chains
-# and the SDC of each mode, for both levels, from the routed databases.
+# and the SDC of each mode and corner, for both levels, from the routed
+# databases.
 HANDOFF := $(CURDIR)/build/handoff
 CORNERS := slow typical fast
 
@@ -273,21 +274,57 @@ $(TOP_VIEWS)/linnet_txs_%.spef: $(TOP_RESULTS)/6_final.odb flow/common/spef_corn
 		RUN_LOG_NAME_STEM=spef_$*
 	mv $@.part $@
 
+# Stand-alone SDC of each level, mode and corner (flow/common/handoff_sdc.tcl).
+# The project's SDCs take their port budgets from the sign-off tool's
+# at_mean_arrival, which chip integration does not have. Each file here has
+# those budgets as numbers that include the routed tree's arrival at one
+# corner, so a level has one file for each mode and corner.
+MODES := func shift
+LANE_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LANE_VIEWS)/txs_lane_$(mode)_$(corner).sdc))
+TOP_SDCS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(TOP_VIEWS)/linnet_txs_$(mode)_$(corner).sdc))
+sdc_mode = $(firstword $(subst _, ,$(1)))
+sdc_corner = $(lastword $(subst _, ,$(1)))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(LANE_SDCS) $(TOP_SDCS)
+
+$(LANE_VIEWS)/txs_lane_%.sdc: $(LANE_RESULTS)/6_final.odb flow/common/handoff_sdc.tcl \
+		$(foreach mode,$(MODES),constraints/txs_lane_$(mode).sdc) \
+		$(foreach corner,$(CORNERS),$(LANE_VIEWS)/txs_lane_$(corner).spef)
+	HANDOFF_DB=$< HANDOFF_CORNER=$(call sdc_corner,$*) \
+	HANDOFF_SPEF=$(LANE_VIEWS)/txs_lane_$(call sdc_corner,$*).spef \
+	HANDOFF_MODE_SDC=$(CURDIR)/constraints/txs_lane_$(call sdc_mode,$*).sdc \
+	HANDOFF_SDC=$@ HANDOFF_SCRATCH=$(LANE_WORK)/handoff_sdc/$* \
+	$(call orfs,txs_lane) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl \
+		RUN_LOG_NAME_STEM=handoff_sdc_$*
+
+$(TOP_VIEWS)/linnet_txs_%.sdc: $(TOP_RESULTS)/6_final.odb flow/common/handoff_sdc.tcl \
+		$(foreach mode,$(MODES),constraints/linnet_txs_$(mode).sdc) \
+		$(foreach corner,$(CORNERS),$(TOP_VIEWS)/linnet_txs_$(corner).spef $(LANE_VIEWS)/txs_lane_$(corner).lib)
+	HANDOFF_DB=$< HANDOFF_CORNER=$(call sdc_corner,$*) \
+	HANDOFF_SPEF=$(TOP_VIEWS)/linnet_txs_$(call sdc_corner,$*).spef \
+	HANDOFF_MODE_SDC=$(CURDIR)/constraints/linnet_txs_$(call sdc_mode,$*).sdc \
+	HANDOFF_SDC=$@ HANDOFF_SCRATCH=$(TOP_WORK)/handoff_sdc/$* \
+	$(call orfs,linnet_txs) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl \
+		RUN_LOG_NAME_STEM=handoff_sdc_$*
+
 # The routed netlist is also the scan netlist, because the chains are
 # stitched in the database after global placement. The note says so.
-handoff: lane-views top-views lane-spef top-spef
+# The SDCs are checked last, in plain OpenSTA with the files as delivered
+# (scripts/check_handoff_sdc.sh), and a failure fails the hand-off.
+handoff: lane-views top-views lane-spef top-spef handoff-sdc
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/txs_lane $(HANDOFF)/linnet_txs
 	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/txs_lane/txs_lane.gds
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/txs_lane/txs_lane.v
 	cp $(LANE_VIEWS)/txs_lane.lef $(HANDOFF)/txs_lane/
 	cp $(foreach corner,$(CORNERS),$(LANE_VIEWS)/txs_lane_$(corner).lib $(LANE_VIEWS)/txs_lane_$(corner).spef) $(HANDOFF)/txs_lane/
-	cp constraints/txs_lane_func.sdc constraints/txs_lane_shift.sdc $(HANDOFF)/txs_lane/
+	cp $(LANE_SDCS) $(HANDOFF)/txs_lane/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/linnet_txs/linnet_txs.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/linnet_txs/linnet_txs.v
 	cp $(TOP_VIEWS)/linnet_txs.lef $(HANDOFF)/linnet_txs/
 	cp $(foreach corner,$(CORNERS),$(TOP_VIEWS)/linnet_txs_$(corner).lib $(TOP_VIEWS)/linnet_txs_$(corner).spef) $(HANDOFF)/linnet_txs/
-	cp constraints/linnet_txs_func.sdc constraints/linnet_txs_shift.sdc $(HANDOFF)/linnet_txs/
+	cp $(TOP_SDCS) $(HANDOFF)/linnet_txs/
 	printf '%s\n' \
 		'Linnet-TXS hand-off views' \
 		'' \
@@ -300,8 +337,8 @@ handoff: lane-views top-views lane-spef top-spef
 		'  LEVEL_CORNER.lib       timing model' \
 		'  LEVEL_CORNER.spef      parasitics' \
 		'  LEVEL.v                netlist with scan chains' \
-		'  LEVEL_func.sdc         constraints, functional mode' \
-		'  LEVEL_shift.sdc        constraints, scan shift mode' \
+		'  LEVEL_func_CORNER.sdc  constraints, functional mode' \
+		'  LEVEL_shift_CORNER.sdc constraints, scan shift mode' \
 		'' \
 		'The netlist is also the scan netlist. Scan flops replace the plain flops' \
 		'after synthesis and the chains are stitched after global placement, so' \
@@ -311,8 +348,21 @@ handoff: lane-views top-views lane-spef top-spef
 		'' \
 		'The ASAP7 extraction rules hold one RC model, so the three SPEF files of' \
 		'a level carry the same parasitics.' \
+		'' \
+		'The SDC files are plain SDC and need no other file. Port budgets count' \
+		'from the mean clock arrival at the registers of the level, so every input' \
+		'and output delay is its budget moved by the routed clock arrival at the' \
+		'register nearest that mean. The arrival differs at each corner, so there' \
+		'is one SDC for each mode and corner, and the one read must match the' \
+		'corner of the Liberty and SPEF. The header of each file gives its arrivals.' \
+		'' \
+		'OpenSTA times no register behind an ICG in shift mode with the Liberty of' \
+		'the kit as delivered, because the condition (ENA) + (!ENA * SE) on the' \
+		'falling arc of the gate disables its clock arc. Sign-off and the check of' \
+		'these files read the kit libraries with that condition removed.' \
 		>$(HANDOFF)/README
 	ls -l $(HANDOFF)/*
+	bash scripts/check_handoff_sdc.sh --handoff $(HANDOFF) --jobs $(NUM_CORES)
 
 # Every level from the sources to GDS, then sign-off and the project's own
 # checks. The lane's views come from its routed database.
