@@ -9,9 +9,21 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # Shift is off in functional mode, so the scan multiplexers pass D.
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers and loads
+# Input drivers
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+
+# Output loads
+# Each output carries the top's extracted wire and pin load on the worst of
+# the three lanes in run 43, rounded up to the next fF.
+set_load 21 [get_ports res_valid]
+set_load 26 [get_ports {res_rate[*]}]
+set_load 29 [get_ports {res_dist[*]}]
+set_load 26 [get_ports {res_eob[*]}]
+set_load 21 [get_ports {res_eob_level[*]}]
+set_load 24 [get_ports res_dc_nz]
+set_load 19 [get_ports res_dc_sign]
+set_load 16 [get_ports {tbl_rdata[*]}]
+set_load 30 [get_ports {scan_out[*]}]
 
 # Pin budgets
 # Every input is registered at the pins and every output comes from a flop.

@@ -532,6 +532,42 @@ of it, so that its pin edge faces the spine. The lane routes signals on M2
 to M5 only, and its abstract is written without layer bloat, so M6 and M7
 over every lane belong to the top, which uses them for power only.
 
+Lane boundary
+-------------
+
+The lane is hardened alone against its pin budgets (600 ps of the period
+outside on each side), so its SDC must also say what hangs on its pins.
+Each input is driven by a ``BUFx2_ASAP7_75t_R``. Each output carries the
+load that the top's extraction puts on it, by pin group: the largest wire
+and pin capacitance over the three lanes on run 43's routed top
+(``scripts/lane_pin_loads.tcl``), rounded up to the next fF. One view
+serves all three lanes, so the worst lane sets the load.
+
+===================  =====  ===========  ===========  =======  =========
+Outputs              Pins   Median (fF)  Worst (fF)   Lane     Load (fF)
+===================  =====  ===========  ===========  =======  =========
+``res_valid``        1      14.7         20.2         0        21
+``res_rate``         24     13.0         25.6         1        26
+``res_dist``         39     7.1          28.7         0        29
+``res_eob``          9      13.4         25.3         1        26
+``res_eob_level``    2      13.6         20.8         1        21
+``res_dc_nz``        1      15.0         23.3         1        24
+``res_dc_sign``      1      14.0         18.8         1        19
+``tbl_rdata``        32     11.5         15.2         1        16
+``scan_out``         2      22.9         29.3         0        30
+===================  =====  ===========  ===========  =======  =========
+
+The result nets run up to 115 um from a lane's pin edge to the decision
+unit in the spine's south band, so most of their load is wire (lane 1's
+``res_rate`` net of 25.6 fF has 25.1 fF of it). Up to release 1.3 every
+output was loaded with 5 fF. The loads change the lane's sign-off, which
+now times its outputs into them, but not its layout: every output keeps
+the ``BUFx2_ASAP7_75t_L`` that port buffering puts there, because the
+output paths keep ample slack (165 ps on ``res_eob[3]``). That buffer drives
+27.6 fF at 177 ps of slew at SS (lane 1's ``res_eob[3]``), and the lanes'
+view times such a lane-to-decision path about 7 ps better than the flat
+timing of both levels (run 43).
+
 Power and clock
 ---------------
 

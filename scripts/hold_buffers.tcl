@@ -19,15 +19,22 @@ read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 if {[llength [$block getInsts]] == 0} { error "hold_buffers: no instance in $::env(HOLD_DB)" }
 
-# The driver name of a register's clock net, or "" for a cell without CLK
+# The driver name of a register's clock net, or "" for a cell without CLK.
+# A leaf delayed by the tree step's balance hangs behind a leaf_delay buffer,
+# whose own input net names the tree.
 proc hold_clock_of {inst} {
   set clk [$inst findITerm CLK]
   if {$clk eq "NULL" || $clk eq ""} { return "" }
   set net [$clk getNet]
   if {$net eq "NULL"} { return unclocked }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $driver eq ""} { return port }
-  return [[$driver getInst] getName]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { return port }
+    set driver_inst [$driver getInst]
+    if {![string match leaf_delay_* [$driver_inst getName]]} { return [$driver_inst getName] }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  return [$driver_inst getName]
 }
 
 set counts [dict create]

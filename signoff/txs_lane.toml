@@ -51,3 +51,40 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Outputs carry the top's extracted load, by pin group
+[[timing.port]]
+name = ["res_valid"]
+load_ff = 21.0
+
+[[timing.port]]
+name = ["res_rate*"]
+load_ff = 26.0
+
+[[timing.port]]
+name = ["res_dist*"]
+load_ff = 29.0
+
+[[timing.port]]
+name = ["res_eob[*"]
+load_ff = 26.0
+
+[[timing.port]]
+name = ["res_eob_level*"]
+load_ff = 21.0
+
+[[timing.port]]
+name = ["res_dc_nz"]
+load_ff = 24.0
+
+[[timing.port]]
+name = ["res_dc_sign"]
+load_ff = 19.0
+
+[[timing.port]]
+name = ["tbl_rdata*"]
+load_ff = 16.0
+
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 30.0

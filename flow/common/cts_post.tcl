@@ -18,9 +18,11 @@ proc arrival_ps {pin} {
   return $latest
 }
 
-# A level may balance its leaves before the macros are hung on the tree
-# (the top does, flow/linnet_txs/cts_balance.tcl).
-if {[info exists ::env(CTS_BALANCE_TCL)]} {
+# A level may balance its leaves (the top does,
+# flow/linnet_txs/cts_balance.tcl): before the macros are hung on the tree,
+# or with TXS_BALANCE_GATED at 1 once their clock wires have repeaters.
+set balance_late [expr {[info exists ::env(TXS_BALANCE_GATED)] && $::env(TXS_BALANCE_GATED) == 1}]
+if {[info exists ::env(CTS_BALANCE_TCL)] && !$balance_late} {
   source $::env(CTS_BALANCE_TCL)
 }
 
@@ -65,6 +67,14 @@ set advance [dict create]
 if {[info exists ::env(LANE_VIEWS)] && [file exists $::env(LANE_VIEWS)/txs_lane_latency.tcl]} {
   source $::env(LANE_VIEWS)/txs_lane_latency.tcl
   dict set advance txs_lane [expr {$::lane_clock_latency_ps + 25.0}]
+}
+# A level may clock its memories early too (TXS_MEMORY_CLOCK_ADVANCE, ps),
+# which their 50 ps of hold needs and their setup allows.
+if {[info exists ::env(TXS_MEMORY_CLOCK_ADVANCE)] && $::env(TXS_MEMORY_CLOCK_ADVANCE) > 0} {
+  foreach entry $::memory_clock_pins {
+    set master_name [[[$block findInst [lindex $entry 0]] getMaster] getName]
+    if {$master_name ne "txs_lane"} { dict set advance $master_name $::env(TXS_MEMORY_CLOCK_ADVANCE) }
+  }
 }
 
 # Macro clock pins onto the tree
@@ -152,6 +162,11 @@ if {[info exists ::env(MACRO_CLOCK_MAX_WIRE)]} {
 }
 global_connect
 
+if {[info exists ::env(CTS_BALANCE_TCL)] && $balance_late} {
+  source $::env(CTS_BALANCE_TCL)
+  global_connect
+}
+
 # Scan chains by leaf
 # With TXS_SCAN_RESTITCH at 1 (off by default, flow/linnet_txs/config.mk)
 # the chains are stitched again leaf by leaf before the hold repair
@@ -167,10 +182,9 @@ set ::clock_tree_built 1
 source $::env(TXS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# The top's clock gates leave their branches 40 to 70 ps behind the free
-# registers, and the scan-in and bank input paths across that skew need more
-# hold buffers than the default cap of 20% of the instances.
-# With TXS_HOLD_DELAY_CELLS at 1 (off by default): the R flavour's delay cells
+# Scan-in and bank input paths across the clock gates' skew need more hold
+# buffers than the default cap of 20% of the instances.
+# With TXS_HOLD_DELAY_CELLS at 1 (the top's setting): the R flavour's delay cells
 # (HB1xp67 to HB4xp67, barred with the other xp cells by the flow's
 # don't-use list) are freed for this repair, so that a hold miss of 120 ps
 # (cfg_clk's hold uncertainty) takes a few cells instead of ten BUFx2.

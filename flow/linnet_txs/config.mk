@@ -32,46 +32,51 @@ export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(TXS_ROOT)/build/flow/txs_lane/results/asap7/txs_lane/base/6_final.gds
 
 # Closure settings
-# Chains stitched again leaf by leaf after the tree (TXS_SCAN_RESTITCH) and
-# the R flavour's delay cells for the tree step's hold repair
-# (TXS_HOLD_DELAY_CELLS) took the top from 7,578 hold buffers to 1,481
-# (run 30), but every run with them (runs 27, 30, 34, 36) routed more
-# slowly than run 24, and runs 30 and 36 left their last markers in one
-# spot among the cost tables north of lane 0, whose scan wire the restitch
-# makes a third longer (16,901 um at placement, 22,380 um after the tree
-# on run 36). Both are off, as in run 24, whose detailed routing reached
-# no marker after nine passes, so the top has run 24's hold buffering.
+# Scan chains keep each clock gate's flops together within tiles of
+# TXS_SCAN_TILE um of each 10.8 um column (flow/common/scan_stitch.tcl),
+# and every hold repair may use the R flavour's delay cells
+# (TXS_HOLD_DELAY_CELLS), which the don't-use list bars elsewhere. With
+# both, run 45's routed top held 2,346 hold buffers against run 40's 7,152
+# and routed in 1 h 38 min against 2 h 2 min. TXS_BALANCE_GATED at 1
+# delays the early register leaves toward the gated branches' median
+# arrival, within TXS_BALANCE_WINDOW ps, once the macros' clock wires have
+# repeaters (flow/linnet_txs/cts_balance.tcl). On run 45's placement that
+# took 546 clock buffers and left 2,461 hold buffers after the tree step
+# against 2,246 (run 47), so it is off.
+# The memories are clocked TXS_MEMORY_CLOCK_ADVANCE ps ahead of the
+# registers' mean (flow/common/cts_post.tcl). They need 50 ps of hold at
+# every pin, and run 45's routed top kept 345 ps of setup slack or more at
+# every memory input and 414 ps on every read path, so 40 ps of advance
+# costs nothing there. The hold repair's margin (HOLD_SLACK_MARGIN below)
+# is 6 ps: run 45 read hold +10.0 ps after the repair on the global routes,
+# +6.0 ps at sign-off and +3.8 ps in the flat check, and the routed ECO
+# mends what falls under its own 3 ps. With both, the global route of run
+# 45's placement held 1,790 hold buffers against 2,346 (run 50).
+# Chains stitched again leaf by leaf after the tree (TXS_SCAN_RESTITCH)
+# lengthened the scan wire among the cost tables by a third and slowed
+# detailed routing in runs 27, 30, 34 and 36, so it stays off.
 # The block grid's M5 pairs stand every 10.8 um (TXS_M5_PITCH), with one
 # more pair in the channel between the bank pairs (TXS_M5_EXTRA, offsets
-# from the core's west edge), where run 24's drop peaked at 2.82%; an
-# estimate on run 24's tree database with that pair read 1.00% and 1.62%
-# (runs/top_last_misses.rst). The flow splits every net of more than 40
-# loads (TXS_MAX_FANOUT; 0 leaves the limit out), which took run 24's
-# 66-load net off the slew limit in run 30.
+# from the core's west edge), where run 24's drop peaked at 2.82%. The
+# flow splits every net of more than 40 loads (TXS_MAX_FANOUT; 0 leaves
+# the limit out), which took run 24's 66-load net off the slew limit in
+# run 30.
 # TXS_GATE_DIRECT_SINKS at N > 0 lets each clock gate of N registers or
 # fewer drive them itself as TXS_GATE_DIRECT_MASTER, without the tree
-# builder's cells (flow/linnet_txs/cts_balance.tcl); run 38's first
-# routing passes read more markers with it (15,117 and 4,171 against run
-# 36's 11,595 and 2,555), so it is off.
-# TXS_SCAN_TILE at T > 0 stitches the chains at placement with each clock
-# gate's flops kept together within tiles T um high in each column
-# (flow/common/scan_stitch.tcl): scan inputs fed from another gate's flop
-# made most of run 40's hold buffers. On run 40's tree database,
-# scripts/scan_order_model.py expects 1,107 scan inputs within the
-# repair's margin with T = 5.4 against 2,233 in column order, for 12% more
-# scan wire (20% more among the cost tables). It is off until a routed
-# run shows it.
-# Each can be set on make's command line: 0, 0, 10.8, empty, 0, 0 and
-# empty build release 1.1's flow, 1, 1, 5.4, empty, 40, 0 and empty run
-# 30's, and 1, 1, 10.8, 159.3, 40, 0 and empty run 36's.
+# builder's cells; run 38's first routing passes read more markers with it
+# (15,117 and 4,171 against run 36's 11,595 and 2,555), so it is off.
+# Each can be set on make's command line.
 export TXS_SCAN_RESTITCH ?= 0
-export TXS_HOLD_DELAY_CELLS ?= 0
+export TXS_HOLD_DELAY_CELLS ?= 1
 export TXS_M5_PITCH ?= 10.8
 export TXS_M5_EXTRA ?= 159.3
 export TXS_MAX_FANOUT ?= 40
 export TXS_GATE_DIRECT_SINKS ?= 0
 export TXS_GATE_DIRECT_MASTER ?= ICGx3_ASAP7_75t_L
-export TXS_SCAN_TILE ?= 0
+export TXS_SCAN_TILE ?= 5.4
+export TXS_BALANCE_GATED ?= 0
+export TXS_BALANCE_WINDOW ?= 5
+export TXS_MEMORY_CLOCK_ADVANCE ?= 40
 
 # Synthesis
 # The lane is read from its Liberty view and stays a black box, so its own
@@ -126,7 +131,7 @@ export CTS_BALANCE_TCL = $(TXS_LEVEL_DIR)/cts_balance.tcl
 export MACRO_CLOCK_MAX_WIRE = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export TXS_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the supply

@@ -1,21 +1,52 @@
 # Top: early leaves of the register tree are delayed
 #
-# Sourced by flow/common/cts_post.tcl after the tree is built and before the
-# macro clock pins are hung on it. The tree builder leaves the clock gates'
-# branches 40 to 70 ps behind the free registers, and sign-off wants the
-# registers on port paths within 50 ps (5% of the period) of their mean.
-# The gated branches cannot be made earlier here, so each leaf net that
-# feeds only free registers and arrives more than WINDOW ps before the 95th
-# percentile of all register arrivals gets clock buffers in series at its
-# root, one round at a time, until it is within the window. Delaying the
-# free registers also shrinks the skew that the hold repair would
-# otherwise pay for.
+# Sourced by flow/common/cts_post.tcl after the tree is built. The tree
+# builder leaves the clock gates' branches behind the free registers, and
+# sign-off wants the registers on port paths within 50 ps (5% of the
+# period) of their mean. The gated branches cannot be made earlier here,
+# so each leaf net whose registers arrive more than WINDOW ps before a
+# reference gets clock buffers in series at its root, one round at a time,
+# until it is within the window. Delaying the free registers also shrinks
+# the skew that the hold repair would otherwise pay for.
+#
+# TXS_BALANCE_GATED at 0 keeps release 1.3's balance: the reference is the
+# 95th percentile of all register arrivals, the window 45 ps, only leaves
+# that feed registers alone are delayed, and it runs before the memories
+# and lanes are hung on the tree and their long clock wires get repeaters.
+# Those repeaters made the whole tree faster, the free registers most, so
+# that run 45's routed top read its free registers' median arrival 25 ps
+# before the gated registers' (330.3 against 355.3 ps at SS). At 1 it runs
+# after the repeaters, the reference is the median arrival of the gated
+# registers, the window TXS_BALANCE_WINDOW ps, and a leaf that also feeds
+# a clock gate or a macro has only its registers moved behind the buffer.
 #
 # Uses arrival_ps from cts_post.tcl.
-
 namespace eval cts_balance {
   variable window 45.0
   variable rounds 4
+  variable gated_reference 0
+  if {[info exists ::env(TXS_BALANCE_GATED)] && $::env(TXS_BALANCE_GATED) == 1} {
+    set gated_reference 1
+    set window $::env(TXS_BALANCE_WINDOW)
+  }
+}
+
+# A register is gated when a clock gate lies on its clock path.
+proc cts_balance::is_gated {db_pin} {
+  set net [$db_pin getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} { return 0 }
+    set net $input
+  }
+  return 0
 }
 
 proc cts_balance::register_arrivals {} {
@@ -27,22 +58,36 @@ proc cts_balance::register_arrivals {} {
     if {[[[$db_pin getInst] getMaster] isBlock]} continue
     set arrival [arrival_ps $pin]
     if {$arrival eq ""} continue
-    lappend result [list $db_pin $arrival]
+    lappend result [list $db_pin $arrival [is_gated $db_pin]]
   }
   return $result
+}
+
+proc cts_balance::median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 proc cts_balance::run {} {
   variable window
   variable rounds
+  variable gated_reference
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set index 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set arrivals [register_arrivals]
-    set sorted [lsort -real [lmap entry $arrivals { lindex $entry 1 }]]
-    set p95 [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
-    set floor [expr {$p95 - $window}]
+    if {$gated_reference} {
+      set gated [lmap entry $arrivals { expr {[lindex $entry 2] ? [lindex $entry 1] : [continue]} }]
+      set free [lmap entry $arrivals { expr {[lindex $entry 2] ? [continue] : [lindex $entry 1]} }]
+      set reference [median $gated]
+      puts [format "leaf balance round %d: gated median %.1f ps over %d registers, free median %.1f ps over %d" \
+        $round $reference [llength $gated] [median $free] [llength $free]]
+    } else {
+      set sorted [lsort -real [lmap entry $arrivals { lindex $entry 1 }]]
+      set reference [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+    }
+    set floor [expr {$reference - $window}]
 
     # Leaf nets and their registers' latest arrival
     set leaves [dict create]
@@ -58,18 +103,22 @@ proc cts_balance::run {} {
     dict for {name latest} $leaves {
       if {$latest >= $floor} continue
       set net [$block findNet $name]
-      # Only leaves that feed registers alone: a clock gate on the net
-      # would carry the delay into a branch that is late already.
+      # Only the registers move behind the buffer: a clock gate on the net
+      # would carry the delay into a branch that is late already. Release
+      # 1.3's balance leaves such a leaf alone.
       set sinks {}
       set driver ""
       set free 1
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm; continue }
         set sink_master [[$iterm getInst] getMaster]
-        if {[string match ICG* [$sink_master getName]] || [$sink_master isBlock]} { set free 0 }
+        if {[string match ICG* [$sink_master getName]] || [$sink_master isBlock]} {
+          set free 0
+          continue
+        }
         lappend sinks $iterm
       }
-      if {!$free || $driver eq "" || [llength $sinks] == 0} continue
+      if {(!$free && !$gated_reference) || $driver eq "" || [llength $sinks] == 0} continue
 
       set buffer [odb::dbInst_create $block $master "leaf_delay_$index"]
       set new_net [odb::dbNet_create $block "leaf_delay_net_$index"]
@@ -88,8 +137,8 @@ proc cts_balance::run {} {
       incr index
       incr delayed
     }
-    puts [format "leaf balance round %d: floor %.1f ps (95th percentile %.1f), %d leaves delayed" \
-      $round $floor $p95 $delayed]
+    puts [format "leaf balance round %d: floor %.1f ps (reference %.1f), %d leaves delayed" \
+      $round $floor $reference $delayed]
     if {$delayed == 0} break
   }
   set sorted [lsort -real [lmap entry [register_arrivals] { lindex $entry 1 }]]

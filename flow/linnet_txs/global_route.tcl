@@ -190,6 +190,10 @@ set_placement_padding -global \
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# The delay cells stay barred here. On run 47's tree they saved 19 of this
+# repair's 178 hold buffers, and one path to u_regfile.cost_value_q[3] then
+# missed setup by 13.6 ps after the reroute, against +10.3 ps without them
+# (run 48).
 set_max_transition 300 [current_design]
 repair_design -slew_margin 0 -cap_margin 0
 global_route -start_incremental
@@ -211,6 +215,8 @@ puts "After repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -digits 1
 report_check_types -max_slew -max_capacitance -violators -format end
 
 write_guides $::env(RESULTS_DIR)/route.guide
