@@ -60,6 +60,11 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 44     linnet_txs  detailed route [f]   +8.1      0          +7.4     0         10,797  4,033 um2    ``top_hold_buffers.rst``
 45     linnet_txs  GDS, sign-off        +13.2     0          +6.0     0         0       3,898 um2    ``top_hold_buffers.rst``
 46     linnet_txs  detailed route [f]   +5.9      0          +8.1     0         69      3,874 um2    ``top_hold_buffers.rst``
+47     linnet_txs  global route         -13.6     -13.6      +9.0     0         n/a     4,060 um2    ``top_hold_buffers.rst``
+48     linnet_txs  global route         +10.3     0          +9.6     0         n/a     4,057 um2    ``top_hold_buffers.rst``
+49     linnet_txs  global route         +7.0      0          +5.9     0         n/a     3,866 um2    ``top_hold_buffers.rst``
+50     linnet_txs  global route         +10.4     0          +6.0     0         n/a     3,836 um2    ``top_hold_buffers.rst``
+51     linnet_txs  global route         +10.5     0          +3.2     0         n/a     3,858 um2    ``top_hold_buffers.rst``
 =====  ==========  ===================  ========  =========  =======  ========  ======  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -196,3 +201,10 @@ thread counts of ``make signoff``; its sign-off fails ``record`` alone
 (run 40's figures) and passes with ``--record``. Run 46 builds the top as run 45 with
 ``TXS_SCAN_TILE=10.8`` up to detailed routing, which was stopped in its
 sixth pass; DRC counts the markers after its fifth.
+
+Runs 47 to 51 take run 45's placed top through the tree step and global
+route with the settings of their columns in ``top_hold_buffers.rst``, four
+threads a stage, on run 43's lanes. Runs 47 and 49 free the delay cells in
+the repair on the global routes, which commit ``8e75a13`` bars again; the
+rest is that commit's flow. WNS and hold are the flow's after the repair
+on the global routes, and cell area leaves out taps and fillers.

@@ -311,3 +311,80 @@ against run 40's recorded 4,172.4 and 246,943), with SIGNOFF PASS once its
 figures were recorded, and 9 of the 10 project checks (all but the top's
 sign-off). Both settings stay off by default until one ``make signoff``
 from a clean checkout has built them, so release 1.3 (run 43) holds 7,152.
+
+Runs 47 to 51: the remaining classes at their causes
+----------------------------------------------------
+
+Runs 47 to 51 take run 45's placed top (chains kept by gate in 5.4 um
+tiles, built from run 40's input placement) through the tree step and
+global route with one change each, four threads a stage, on the lanes of
+run 43. The hold buffers are counted by ``scripts/hold_buffers.tcl``,
+which now follows a register's clock through the balance's
+``leaf_delay`` buffers to the tree, so that a register behind one counts
+as ``core_clk``. Run 43, the release run of release 1.3, is the first
+column, counted on its routed top.
+
+The causes, as read on run 45. At sign-off (SS, routed) its free
+registers' median clock arrival was 330.3 ps and the gated registers'
+355.3 ps, so a scan or data path from a free register into a gated one
+must cover 25 ps of skew. The memories need 50 ps of hold at every pin.
+The ``cfg_clk`` paths carry 120 ps of hold uncertainty. The repair's
+margin of 10 ps gave +10.0 ps after the repair on the global routes,
++6.0 ps at sign-off and +3.8 ps in the flat check, and 842 scan inputs
+lay under 10 ps without hold buffers on run 45's tree against 489 under
+5 ps and 528 under 6 ps.
+
+Run 47 balances the early register leaves toward the gated branches'
+median, within 5 ps, once the macros' clock wires have repeaters
+(``TXS_BALANCE_GATED=1``, ``flow/linnet_txs/cts_balance.tcl``), and frees
+the delay cells for the repair on the global routes as well. The balance
+took four rounds and 546 ``BUFx12f`` and left the registers between 362.5
+and 391.9 ps at the tree step's estimate, but the hold buffers rose. The
+causes were not separated. A likely one is that the delay added to the
+early leaves lies off every common clock path, where the 5% derates count
+it against hold on both sides. After the reroute one path, from
+``u_bridge_core.access_address[2]`` to ``u_regfile.cost_value_q[3]``,
+missed setup by 13.6 ps (launch clock 383.9 ps, capture 329.9 ps). Run 48
+repeats run 47's global route with the delay cells barred there, as
+before: 19 more buffers and +10.3 ps of setup. So the delay cells stay in
+the tree step's repair only, and the balance is left off. The routed
+ECO swaps flavours and inserts no cell, so it has no use for them.
+
+Run 49 lowers the repair's margin to 7 ps. Run 50 lowers it to 6 ps and
+clocks the memories 40 ps before the registers' mean
+(``TXS_MEMORY_CLOCK_ADVANCE=40``, ``flow/common/cts_post.tcl``); on run
+45's routed top every memory input kept 345 ps of setup slack or more and
+every read path 414 ps. Run 51 is run 50 at 7 ps.
+
+==============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                          run 43      run 45      run 47      run 48      run 49      run 50      run 51
+==============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Repair margin                   10 ps       10 ps       10 ps       10 ps       7 ps        6 ps        7 ps
+Memory clock advance            none        none        none        none        none        40 ps       40 ps
+Balance toward gated branches   no          no          yes         yes         no          no          no
+Delay cells on global routes    no          no          yes         no          yes         no          no
+Hold buffers, tree step         6,785       2,246       2,461       2,461       1,904       1,656       1,796
+Hold buffers, global route      7,152       2,346       2,620       2,639       2,002       1,790       1,996
+(run 43 routed)
+- ``core_clk`` scan inputs      4,378       1,252       1,534       1,537       952         862         994
+- ``core_clk`` data inputs      798         435         479         495         408         336         399
+- ``cfg_clk`` data inputs       1,001       281         281         281         265         256         265
+- ``cfg_clk`` scan inputs       125         143         143         143         119         102         119
+- memory pins                   487         213         161         161         211         169         172
+- output ports                  363         22          22          22          47          65          47
+Setup / hold after the          -2.8 /      +11.7 /     -13.6 /     +10.3 /     +7.0 /      +10.4 /     +10.5 /
+global-route repair (ps)        +9.0        +10.0       +9.0        +9.6        +5.9        +6.0        +3.2
+Global route wire (um)          302,354     284,084     286,300     286,300     280,984     280,506     280,094
+==============================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Run 43's column before its routed count is run 40's, whose databases run
+43 built again. The ``core_clk`` data inputs include the clock gates'
+enables (17 in run 43, 4 in run 48, 1 in run 50).
+
+Run 50's settings are the default since ``8e75a13``: 1,790 hold buffers
+after global route, 556 fewer than run 45, with the setup and hold of run
+45 at global route less the 4 ps of margin. The margin is not monotonic
+in the count: run 51, at 7 ps, needed more buffers after global route
+than run 50 and ended 3.8 ps short of its margin. The ``cfg_clk`` inputs
+(358) and the memory pins (169) stay, as the uncertainty and the
+memories' hold require.
