@@ -266,6 +266,73 @@ edges (66, 130 and 100). The outline as built is smaller, 302.4 x 75.6 um
 at 54.5%, because the placed contents came to 12,364 um2 (specification,
 Floorplan).
 
+Review of release 1.3
+---------------------
+
+Release 1.3 (run 43) was reviewed for hand-off. Its findings are numbered
+from 1 again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The lane's SDC loads every output with 5 fF, while the top hangs up
+       to about 29 fF of wire on them, and the lanes' view reads the
+       lane-to-decision paths about 7 ps better than the flat timing of
+       both levels.
+     - minor
+     - The lane's SDCs load each pin group with the top's extracted load
+       (specification, Lane boundary; ``scripts/lane_pin_loads.tcl``), and
+       its sign-off holds them to it. The loads leave the lane's layout as
+       it was, because its output paths keep ample slack. A slew limit on
+       the outputs was not mended by the repair, and stronger output
+       buffers alone cost the top's worst path 4.2 ps, so the gap stays
+       open, guarded by the flat timing check.
+     - runs 52, 53, 55 and 56 (``runs/lane_boundary.rst``); ten worst
+       paths before (run 43, ``runs/top_worst_path.rst``) and after (run
+       54)
+   * - 2
+     - The top's worst setup path, from lane 1 to
+       ``u_decision.base_eob_in_q`` through the base-EOB lookup, reads
+       +2.7 ps flat.
+     - minor
+     - None to the design. Read stage by stage, the top's wire costs
+       216 ps of the path's 860 ps, a region for the tables could gain at
+       most 29 ps, and a register stage after the lane select about
+       320 ps at the cost of the last spare cycle of decision latency. No
+       RTL change without a measured miss.
+     - run 43 read by ``scripts/lane_path_gap.sh``
+       (``runs/top_worst_path.rst``); flat timing check of run 54
+   * - 3
+     - The hand-off SDCs source a file of the sign-off tool's
+       installation for the clock arrivals, which chip integration does
+       not have.
+     - serious
+     - One stand-alone SDC for each level, mode and corner, written from
+       the routed database with the budgets as numbers
+       (``flow/common/handoff_sdc.tcl``), and checked in plain OpenSTA
+       with the delivered netlist, Liberty and SPEF by ``make handoff``
+       (``scripts/check_handoff_sdc.sh``).
+     - run 43's databases (``runs/handoff_constraints.rst``); ``make
+       handoff`` in run 54
+   * - 4
+     - The README is 18.7 kB with four release sections and the trials'
+       narratives, its picture shows the strip in a quarter of a square,
+       and the integration notes tell the IR history of runs 13 to 40.
+     - minor
+     - The README keeps the design, one picture cropped to the die, the
+       status, the table, the open list, the current release and the
+       build commands. Earlier releases are in ``runs/releases.rst``, the
+       narratives in their run records, and the integration notes give
+       the released design's figures.
+     - commit ``97a6181``
+
 Changes to the plan
 -------------------
 

@@ -65,6 +65,10 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 49     linnet_txs  global route         +7.0      0          +5.9     0         n/a     3,866 um2    ``top_hold_buffers.rst``
 50     linnet_txs  global route         +10.4     0          +6.0     0         n/a     3,836 um2    ``top_hold_buffers.rst``
 51     linnet_txs  global route         +10.5     0          +3.2     0         n/a     3,858 um2    ``top_hold_buffers.rst``
+52     txs_lane    GDS                  +8.8      0          +5.5     0         0       1,497 um2    ``lane_boundary.rst``
+53     txs_lane    detailed route [f]   n/a       n/a        n/a      0         n/a     n/a          ``lane_boundary.rst``
+55     txs_lane    GDS                  +14.9     0          +3.4     0         0       1,506 um2    ``lane_boundary.rst``
+56     linnet_txs  global route         +6.2      0          +5.6     0         n/a     3,844 um2    ``lane_boundary.rst``
 =====  ==========  ===================  ========  =========  =======  ========  ======  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -208,3 +212,11 @@ threads a stage, on run 43's lanes. Runs 47 and 49 free the delay cells in
 the repair on the global routes, which commit ``8e75a13`` bars again; the
 rest is that commit's flow. WNS and hold are the flow's after the repair
 on the global routes, and cell area leaves out taps and fillers.
+
+Runs 52 and 55 build the lane to its views with the output loads of
+commit ``8e75a13``, four threads a stage, run 55 with its output port
+buffers swapped to ``BUFx4f``; WNS and hold are the flow's final report
+(hold at its worst corner). Run 53 adds a slew limit on the outputs and
+was stopped in detailed routing; its figures were not read. Run 56 puts
+run 55's views under run 45's placed top, as run 50 does with run 43's.
+Run 54 is the release run of release 1.4.

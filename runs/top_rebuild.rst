@@ -183,6 +183,5 @@ The project's checks on the same database:
 
 Flat timing gives the sign-off's setup figure to the picosecond, and the
 lanes' boundary paths pass with 7.13 ps setup and 0.80 ps hold, so the
-lanes' views do not hide a miss at the boundary.
-
-.. image:: linnet_txs_route.png
+lanes' views do not hide a miss at the boundary. Run 12's layout picture
+was not kept; ``linnet_txs_route.png`` always shows the current release.
