@@ -69,6 +69,8 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 53     txs_lane    detailed route [f]   n/a       n/a        n/a      0         n/a     n/a          ``lane_boundary.rst``
 55     txs_lane    GDS                  +14.9     0          +3.4     0         0       1,506 um2    ``lane_boundary.rst``
 56     linnet_txs  global route         +6.2      0          +5.6     0         n/a     3,844 um2    ``lane_boundary.rst``
+57     txs_lane    GDS                  -16.4     not read   +5.1     0         0       1,520 um2    ``lane_boundary.rst``
+58     linnet_txs  global route         +9.8      0          +4.3     0         n/a     3,842 um2    ``lane_boundary.rst``
 =====  ==========  ===================  ========  =========  =======  ========  ======  ===========  ==============================
 
 Runs 3 and 4 are the RTL of commit ``7cc3420`` on the flow of commit
@@ -219,4 +221,6 @@ buffers swapped to ``BUFx4f``; WNS and hold are the flow's final report
 (hold at its worst corner). Run 53 adds a slew limit on the outputs and
 was stopped in detailed routing; its figures were not read. Run 56 puts
 run 55's views under run 45's placed top, as run 50 does with run 43's.
+Run 57 builds the lane as run 52 with 780 ps of output budget, and run 58
+puts its views under run 45's placed top.
 Run 54 is the release run of release 1.4.

@@ -1,5 +1,5 @@
-Lane boundary loads (runs 52, 53, 55 and 56)
-============================================
+Lane boundary loads (runs 52, 53 and 55 to 58)
+==============================================
 
 Up to release 1.3 the lane's SDC loaded every output with 5 fF, while the
 top hangs up to about 29 fF of wire on them. The lane's view read run
@@ -80,8 +80,14 @@ because the same ``INVx1`` drives the larger buffer's input, and the top's
 worst path loses 4.2 ps. The extra hold buffers stand on lane-to-top data
 inputs. So the buffer alone is no gain, and run 56 was not routed. Sizing
 the inverter and the buffer together needs the lane to see these paths as
-critical, for example through a tighter output budget than the 600 ps
-that the top now leaves it; that was not tried.
+critical. Run 57 tries that: the lane of ``8e75a13`` with 780 ps of
+output budget in its functional SDC in place of 600 ps, four threads a
+stage. The flow then sized the output buffers up (33 ``BUFx24``, 69
+``BUFx6f``, 7 ``BUFx10``) but the lane ended 16.4 ps short of its own
+setup, and run 58, its views under run 45's placed top as in run 56, read
++9.8 ps of setup after the global-route repair (lane 0 to
+``u_decision.base_eob_in_q[12]``), +4.3 ps of hold and 1,811 hold
+buffers, no better than run 50. Neither budget was kept.
 
 What is open
 ------------
