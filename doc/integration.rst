@@ -7,8 +7,8 @@ firmware over a 250 MHz register port on its west edge. This page gives what
 the chip needs to place, clock, power, test and bring up the block. Ports,
 registers and the handshakes are in the Linnet-TXS interface specification.
 
-Every figure on this page is from run 43, the ``make signoff`` of release
-1.3 (commit ``de7c9f3``), which signed off both levels, unless another run
+Every figure on this page is from run 54, the ``make signoff`` of release
+1.4 (commit ``8e75a13``), which signed off both levels, unless another run
 is named. The figures of earlier runs stay with their run records, the
 top's drop by run in ``runs/top_last_misses.rst`` (Static drop at the top,
 runs 21 to 43).
@@ -86,14 +86,14 @@ supply pins comes on top of these figures.
 Level            Static drop VDD                  Static drop VSS        Power (workload, TT)
 ===============  ===============================  =====================  =====================
 ``txs_lane``     0.78% (limit 1%)                 0.73%                  15.0 mW
-``linnet_txs``   0.90% (limit 2%), at a core      0.88%                  71.4 mW with its
-                 clock buffer near (102.5, 37.3)                         three lanes
+``linnet_txs``   1.16% (limit 2%), at a leaf      0.93%                  71.3 mW with its
+                 clock buffer near (181.9, 75.1)                         three lanes
 ===============  ===============================  =====================  =====================
 
 The power is the sign-off's on the bench's sustained run (``workload``),
 from activity without cell delays, so glitch power is left out. The
 memories' power and timing rest on typical-only views, so power and drop
-are estimates. Of the top's 71.4 mW, 66.3 mW is drawn by the lanes and
+are estimates. Of the top's 71.3 mW, 66.3 mW is drawn by the lanes and
 the bank memories (the sign-off's macro power).
 
 Timing
@@ -104,27 +104,28 @@ The block is closed at 1.0 GHz on ``core_clk`` and 250 MHz on
 functional and the scan shift mode:
 
 =============================================  ====================================
-Figure                                         Run 43
+Figure                                         Run 54
 =============================================  ====================================
-Top setup at SS (sign-off, lanes as views)     +10.1 ps
+Top setup at SS (sign-off, lanes as views)     +10.9 ps
 Top hold at FF                                 +3.1 ps
-Top setup at SS, flat with the lanes' netlist  +2.7 ps
+Top setup at SS, flat with the lanes' netlist  +7.8 ps
 Lane setup at SS, hold at FF                   +9.1 ps, +6.7 ps
-Worst output setup, output hold                +92.4 ps at SS, +57.5 ps at FF
-Worst slew (limit 320 ps)                      300.5 ps at SS
+Worst output setup, output hold                +88.8 ps at SS, +5.7 ps at FF
+Worst slew (limit 320 ps)                      298.7 ps at SS
 =============================================  ====================================
 
-The worst setup path runs from lane 1's ``res_eob[3]`` to the decision
-unit. The lanes' timing view reads such paths about 7 ps better than the
-flat timing does, and the timing ECO keeps 10 ps of setup margin for it.
+The worst flat setup path runs from lane 0's ``res_valid`` to the
+decision unit. The lanes' timing view reads such paths up to 4.2 ps
+better than the flat timing does (``runs/lane_boundary.rst``), and the
+timing ECO keeps 10 ps of setup margin for it.
 
 Clocks arrive at the block's registers, on average, after:
 
 ============  ========  ========  ========
 Clock         SS        TT        FF
 ============  ========  ========  ========
-``core_clk``  312.8 ps  234.1 ps  190.7 ps
-``cfg_clk``   67.1 ps   48.9 ps   38.6 ps
+``core_clk``  319.1 ps  239.2 ps  195.3 ps
+``cfg_clk``   65.7 ps   48.0 ps   37.9 ps
 ============  ========  ========  ========
 
 Clocks and resets
@@ -193,27 +194,38 @@ chain but not its shift timing.
 Views
 -----
 
-``make handoff`` built the hand-off views from run 43's routed top and
+``make handoff`` built the hand-off views from run 54's routed top and
 routed lane, both signed off, in ``build/handoff/``:
 
-==================================  ==============================================
-File (for each level)               Contents
-==================================  ==============================================
-``LEVEL.gds``                       layout (the top's holds its lanes)
-``LEVEL.lef``                       abstract with pins and supply straps
-``LEVEL_{slow,typical,fast}.lib``   timing at SS, TT and FF
-``LEVEL_{slow,typical,fast}.spef``  extracted parasitics at each corner
-``LEVEL.v``                         scan netlist
-``LEVEL_{func,shift}.sdc``          constraints of each mode
-==================================  ==============================================
+==========================================  ==============================================
+File (for each level)                       Contents
+==========================================  ==============================================
+``LEVEL.gds``                               layout (the top's holds its lanes)
+``LEVEL.lef``                               abstract with pins and supply straps
+``LEVEL_{slow,typical,fast}.lib``           timing at SS, TT and FF
+``LEVEL_{slow,typical,fast}.spef``          extracted parasitics at each corner
+``LEVEL.v``                                 scan netlist
+``LEVEL_{func,shift}_{slow,typical,fast}``  constraints of each mode and corner (``.sdc``)
+==========================================  ==============================================
+
+The constraint files are plain SDC and source nothing. The port budgets
+count from the mean clock arrival at the level's registers, so each
+input and output delay is written as its budget plus the routed clock's
+arrival at the register nearest that mean, and that arrival differs by
+corner. Read the file of the same corner as the Liberty and SPEF. Its
+header names the register and the arrivals. ``make handoff`` reads each
+file in plain OpenSTA with the delivered netlist, Liberty and SPEF, fails
+on any warning, and compares its worst setup and hold slack with the
+project's own constraints (``scripts/check_handoff_sdc.sh``). In shift
+mode OpenSTA times no register behind an ``ICG`` cell with the kit's
+Liberty as delivered, because the condition on the gate's falling arc
+disables its clock arc. The sign-off and that check read the kit's
+libraries with the condition removed.
 
 Open
 ----
 
-The top holds 7,152 hold buffers, against the plan's aim of well under
-2,000. Chains that keep each clock gate's flops together in 5.4 um tiles,
-with delay cells in the tree step's hold repair, gave 2,346 and passed
-sign-off once their figures were recorded (run 45), but are not the
-default yet. The gap of about 7 ps between the lanes' timing view and the
-lanes' own netlist (Timing) is bounded only by the ECO's margin, and only
-on the paths that the ECO mends.
+The lanes' timing view reads the lane-to-decision paths up to 4.2 ps
+better than the lanes' own netlist and wires do (Timing). The flat timing
+check of both levels guards them at sign-off, and the ECO's margin covers
+the gap only on the paths that it mends.

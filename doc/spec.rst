@@ -659,43 +659,25 @@ lanes 0, 1, 2          264.1, 235.4,     252.8
 bank halves            348.1 to 378.7    386.5
 =====================  ================  ==============
 
-The top has about 165 clock gates. In run 9 the branches below them
-arrived 40 to 80 ps after the free registers, and hold repair added 6,478
-buffers, with most of the misses on scan-in and flop data pins. The tree
-therefore delays the free registers' early leaves toward the gated
-branches. The chains are stitched by location after global placement,
-before the tree. Stitched again leaf by leaf after it, so that
-consecutive flops mostly share a branch (``flow/common/scan_restitch.tcl``,
-``TXS_SCAN_RESTITCH=1``), and with the R delay cells freed for the tree's
-hold repair (``TXS_HOLD_DELAY_CELLS=1``), the routed top of run 30 held
-1,481 hold buffers, against 7,578 in run 24 (``runs/top_hold_buffers.rst``,
-``runs/top_last_misses.rst``). Every run with those two settings (runs
-27, 30, 34 and 36) routed more slowly than run 24, and runs 30 and 36
-left their last markers among the cost tables north of lane 0; run 41
-showed the restitch alone doing so. The flow has both off since
-``92c5348``, and the top
-is buffered for hold as in run 24 (run 40: 6,785 hold buffers on the tree
-database), above the plan's aim of well under 2,000. Most of them stand on
-scan inputs fed from a flop under another clock gate, which loses most of
-the common clock path. With ``TXS_SCAN_TILE=5.4`` the chains are stitched
-at placement so that each gate's flops follow each other within 5.4 um
-tiles of a column (``flow/common/scan_stitch.tcl``); with that and the
-delay cells, run 45's routed top held 2,346 hold buffers, routed in eight
-passes 24 minutes sooner than run 40 and passed every sign-off check but
-``record`` (against run 40's figures), but the setting
-stays off by default until one ``make signoff`` from a clean checkout has
-built it (``runs/top_hold_buffers.rst``). In run 16 no leaf
-needed a delay, and the
-registers saw ``core_clk`` at 362.8 to 428.4 ps. The repair's own count
-of its hold buffers wraps, and the figures of 810 to 905 hold buffers once
-given here for runs 16 to 21 were read from it: counted in the database
-(``scripts/hold_buffers.tcl``), run 21's routed top holds 7,011: 6,267
-from the tree step (counted on run 22, which built the same tree again)
-and 744 from global route, against the plan's aim of well under 2,000.
-Of these, 4,396 feed the scan inputs (SI) of ``core_clk``
-registers, 626 and 20 their data and clock-gate enables, 1,061 ``cfg_clk``
-registers (whose hold uncertainty is 120 ps), 546 macro pins and 362
-output ports, so the skew between the gated branches that consecutive
-chain flops sit on costs most of them, which is what the restitch after
-the tree removes. Run 30's sign-off reads hold +3.5 ps at FF and setup
-+15.6 ps at SS.
+The top has about 165 clock gates, and their branches arrive after the
+free registers (run 45: a median of 355.3 ps against 330.3 ps at SS). A
+scan or data path from a free register into a gated one must cover that
+skew, and a pair of flops under two gates loses most of its common clock
+path to the 5% derates. Three measures keep the hold repair small. The
+tree step delays the free registers' earliest leaves to within 45 ps of
+the 95th percentile of all arrivals. The chains are stitched at
+placement so that each gate's flops follow each other within tiles of
+5.4 um of a column (``TXS_SCAN_TILE``). The memories are clocked 40 ps
+before the registers' mean (``TXS_MEMORY_CLOCK_ADVANCE``). That covers
+most of their 50 ps of hold, and their setup allows it, since every
+memory pin kept over 300 ps of setup slack in run 45. The repair after the tree may use the R flavour's
+delay cells (``HB1xp67`` to ``HB4xp67``), so that ``cfg_clk``'s 120 ps of
+hold uncertainty takes a few cells rather than ten ``BUFx2``. The repair
+on the global routes keeps them barred, because there one cost a path
+13.6 ps of setup (runs 47 and 48). Both repairs aim at 6 ps of hold, and
+the routed ECO mends what falls under 3 ps. The repair's own count of its
+hold buffers wraps, so they are counted in the database
+(``scripts/hold_buffers.tcl``). Release 1.4's routed top (run 54) holds
+1,790, under the plan's aim of 2,000: 862 on ``core_clk`` scan inputs,
+336 on its data inputs and gate enables, 358 on ``cfg_clk`` inputs, 169
+on memory pins and 65 on output ports. Each lane holds 386.

@@ -67,6 +67,8 @@ Run    Level       Stage reached        WNS (ps)  TNS (ps)   Hold     Overflow  
 51     linnet_txs  global route         +10.5     0          +3.2     0         n/a     3,858 um2    ``top_hold_buffers.rst``
 52     txs_lane    GDS                  +8.8      0          +5.5     0         0       1,497 um2    ``lane_boundary.rst``
 53     txs_lane    detailed route [f]   n/a       n/a        n/a      0         n/a     n/a          ``lane_boundary.rst``
+54     txs_lane    GDS, sign-off        +9.1      0          +6.7     0         0       1,497 um2    ``lane_boundary.rst``
+54     linnet_txs  GDS, sign-off        +10.9     0          +3.1     0         0       3,836 um2    ``top_hold_buffers.rst``
 55     txs_lane    GDS                  +14.9     0          +3.4     0         0       1,506 um2    ``lane_boundary.rst``
 56     linnet_txs  global route         +6.2      0          +5.6     0         n/a     3,844 um2    ``lane_boundary.rst``
 57     txs_lane    GDS                  -16.4     not read   +5.1     0         0       1,520 um2    ``lane_boundary.rst``
@@ -223,4 +225,7 @@ was stopped in detailed routing; its figures were not read. Run 56 puts
 run 55's views under run 45's placed top, as run 50 does with run 43's.
 Run 57 builds the lane as run 52 with 780 ps of output budget, and run 58
 puts its views under run 45's placed top.
-Run 54 is the release run of release 1.4.
+Run 54 is one ``make signoff`` from a clean checkout of commit
+``8e75a13`` on eight cores (3 h 59 min 11 s), release 1.4, with the
+sign-off's figures; its top's sign-off failed ``record`` alone against
+release 1.3's figures and passed with ``--record`` on the same databases.

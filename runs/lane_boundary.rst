@@ -89,12 +89,44 @@ setup, and run 58, its views under run 45's placed top as in run 56, read
 ``u_decision.base_eob_in_q[12]``), +4.3 ps of hold and 1,811 hold
 buffers, no better than run 50. Neither budget was kept.
 
+Run 54, the release run
+-----------------------
+
+Run 54, the ``make signoff`` of ``8e75a13``, built the lane again with
+the new loads, identical to run 43's, and its sign-off gave SIGNOFF PASS
+(27 checks). ``scripts/lane_path_gap.sh`` on run 54's build tree reads
+the ten worst lane-to-decision paths:
+
+====  ===================  ===========================  ======  ======  =====
+Rank  Lane pin             Register                     Flat    View    Gap
+                                                        (ps)    (ps)    (ps)
+====  ===================  ===========================  ======  ======  =====
+1     lane 0 res_valid     ``base_eob_in_q[2]``         +7.78   +10.87  3.09
+2     lane 0 res_valid     ``base_eob_in_q[4]``         +11.68  +14.77  3.09
+3     lane 1 res_eob[2]    ``base_eob_in_q[10]``        +14.26  +18.46  4.20
+4     lane 1 res_eob[2]    ``base_eob_in_q[6]``         +15.53  +19.72  4.19
+5     lane 1 res_eob[2]    ``base_eob_in_q[12]``        +16.66  +20.85  4.19
+6     lane 1 res_eob[2]    ``eob_cost_in_q[6]``         +17.68  +21.88  4.20
+7     lane 1 res_eob[2]    ``base_eob_in_q[9]``         +17.69  +21.88  4.19
+8     lane 1 res_eob[2]    ``eob_cost_in_q[10]``        +18.57  +22.78  4.21
+9     lane 1 res_eob[2]    ``base_eob_in_q[3]``         +19.35  +23.54  4.19
+10    lane 1 res_eob[2]    ``base_eob_in_q[0]``         +21.32  +25.51  4.19
+====  ===================  ===========================  ======  ======  =====
+
+Against run 43 (``runs/top_worst_path.rst``: +2.66 to +11.51 ps flat,
+gaps of 7.39 and 3.09 ps) the worst flat slack rose by 5.1 ps and the
+largest gap fell to 4.2 ps. The lane is the same, so the change comes
+from the top: its new placement of the result nets and clock (chains by
+gate, memories clocked early, fewer hold buffers) took lane 1's
+``res_eob[3]`` off the list. A ``res_valid`` pin reads a gap of 3.09 ps
+in both runs (lane 1's in run 43, lane 0's in run 54), so the view's
+error follows the pin and the net that the top hangs on it.
+
 What is open
 ------------
 
-The view's gap of about 7 ps on the lane-to-decision paths stays. The
+The view's gap on the lane-to-decision paths stays: up to 4.2 ps in run
+54, 7.4 ps in run 43. The
 flat timing check of both levels is what guards those paths at sign-off,
 and the routed ECO's 10 ps setup margin covers the gap only on the paths
-that it mends. The ten worst lane-to-decision paths of the release run,
-flat and on the view, are in the release record (``top_hold_buffers.rst``,
-Release run).
+that it mends.

@@ -4,6 +4,37 @@ Releases
 A release is one commit of the flow, with the figures of the ``make
 signoff`` run that built it. The newest comes first.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``8e75a13``. The commits after it added run
+records, documents and a reading script that the release does not run.
+One ``make signoff`` from a clean checkout of it (run 54, 2026-12-27,
+eight cores) took 3 h 59 min 11 s and gave:
+
+================  ===================  ========================================================
+Level             Verdict              Checks
+================  ===================  ========================================================
+``txs_lane``      SIGNOFF PASS         27 passed; ``lock`` N/A (no locked copy beside a fresh
+                                       clone), ``frozen``, ``antenna``, ``rebuilt``,
+                                       ``levels``, ``goals`` and ``faults`` N/A
+``linnet_txs``    SIGNOFF FAIL in the  28 passed, ``record`` failed against release 1.3's
+                  run, then SIGNOFF    figures (cell area 3,836.4 against 4,172.4 um2, wire
+                  PASS with            232,141 against 246,943 um); on the same databases
+                  ``--record``         ``--record`` gave 28 passed and wrote the figures;
+                                       ``lock`` N/A as above, ``frozen``, ``antenna``,
+                                       ``rebuilt`` and ``faults`` N/A
+Project checks    9 passed, 1 failed   latency, four-state on the RTL and on the routed
+                                       netlists, scan shift on both routed levels, flat
+                                       timing, floorplan on the placed and the routed top
+                                       passed; the top's sign-off failed on ``record``
+================  ===================  ========================================================
+
+``signoff/pending`` is empty at the release, and ``make handoff`` built
+the hand-off views and the stand-alone SDCs from run 54's databases in
+that run. The top holds 1,790 hold buffers. Run 54's record is in
+``runs/top_hold_buffers.rst`` (Release run).
+
 Release 1.3
 -----------
 

@@ -1,18 +1,18 @@
 name,figure,value
 linnet_txs,bench_block_cycles,768
-linnet_txs,cell_area_um2,4172.42
+linnet_txs,cell_area_um2,3836.36
 linnet_txs,core_area_um2,22665.7
 linnet_txs,die_area_um2,22861.4
 linnet_txs,excepted_endpoints,338
 linnet_txs,exceptions,28
-linnet_txs,hold_slack_ns,0.003067
+linnet_txs,hold_slack_ns,0.003091
 linnet_txs,max_delays_ns,4
 linnet_txs,period_ns,1
-linnet_txs,power_mw,71.3632
-linnet_txs,setup_slack_ns,0.002317
+linnet_txs,power_mw,71.2674
+linnet_txs,setup_slack_ns,0.01087
 linnet_txs,synth_cells,18819
 linnet_txs,timed_endpoints,22964
-linnet_txs,wire_length_um,246943
+linnet_txs,wire_length_um,232141
 txs_lane,bench_block_cycles,768
 txs_lane,cell_area_um2,1497.07
 txs_lane,core_area_um2,3024.36

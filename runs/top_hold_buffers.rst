@@ -388,3 +388,64 @@ in the count: run 51, at 7 ps, needed more buffers after global route
 than run 50 and ended 3.8 ps short of its margin. The ``cfg_clk`` inputs
 (358) and the memory pins (169) stay, as the uncertainty and the
 memories' hold require.
+
+Release run
+-----------
+
+Run 54 is one ``make signoff`` of commit ``8e75a13`` from a clean
+checkout on eight cores (``taskset -c 0-7``), with run 50's settings as
+the default. Its tree step and global route gave run 50's database again
+(1,790 hold buffers, +10.4 / +6.0 ps, 280,506 um). Against run 43, the
+release run of release 1.3:
+
+==============================================  ================  ================
+Figure                                          run 43            run 54
+==============================================  ================  ================
+Hold buffers on the routed top                  7,152             1,790
+- ``core_clk`` scan inputs                      4,378             862
+- ``core_clk`` data inputs and gate enables     798               336
+- ``cfg_clk`` data inputs                       1,001             256
+- ``cfg_clk`` scan inputs                       125               102
+- memory pins                                   487               169
+- output ports                                  363               65
+Hold buffers in the lane (each of three)        386               386
+Register clock arrival at SS, routed: free      326.3 ps          324.3 ps
+registers' median, gated registers' median      348.0 ps          351.9 ps
+All registers, earliest to latest               290.4 to          298.4 to
+                                                375.4 ps          383.4 ps
+Sign-off clock skew and insertion at SS         79.7 ps,          76.7 ps,
+                                                312.8 ps          319.1 ps
+Top's cell area (sign-off)                      4,172.4 um2       3,836.4 um2
+Routed wire (sign-off)                          246,943 um        232,141 um
+Detailed routing, markers by pass               11,332, 2,476,    10,591, 2,348,
+                                                1,818, 165, 97,   1,830, 226, 47,
+                                                23, 14, 0         0
+Detailed routing time                           2 h 2 min         2 h 33 min
+Timing ECO: swaps, setup / hold after           56, +10.1 /       38, +10.9 /
+                                                +3.1 ps           +3.1 ps
+Power on the sign-off's workload (TT)           71.36 mW          71.27 mW
+- leakage                                       0.565 mW          0.564 mW
+- clock network                                 2.72 mW           2.72 mW
+Static drop VDD / VSS                           0.90 / 0.88%      1.16 / 0.93%
+Worst slew (SS)                                 300.5 ps          298.7 ps
+==============================================  ================  ================
+
+The lane is the same as run 43's (its routed netlist is identical), so
+its 386 hold buffers are too: 177 on data inputs, 63 on scan inputs and
+146 on memory pins. The clock arrivals are read from each routed
+database with its SPEF at SS, latest rising edge at each register's clock
+pin, the same way for both runs. The gated branches still arrive after
+the free registers, by 27.6 ps at the median against 21.7 ps in run 43,
+so the fall in hold buffers comes from the chain order, the delay cells,
+the memories' clock and the margin, not from a smaller skew.
+
+The power barely moves, because the memories and lanes draw 66.3 of the
+71.3 mW and the hold buffers are small cells. Leakage and total power are
+at TT, the sign-off's power corner. The drop on VDD rose from 0.90% to
+1.16%, worst at a leaf clock buffer under the north edge, and stays under
+the top's 2%.
+
+Detailed routing took six passes but 31 minutes longer than run 43's
+eight, and run 45 (the chains by gate, seven threads) took 1 h 38 min.
+The machine's other seven cores ran trials and CI during run 54's
+routing, which may account for part of it; the cause was not measured.
