@@ -291,10 +291,12 @@ from 1 again.
        (specification, Lane boundary; ``scripts/lane_pin_loads.tcl``), and
        its sign-off holds them to it. The loads leave the lane's layout as
        it was, because its output paths keep ample slack. A slew limit on
-       the outputs was not mended by the repair, and stronger output
-       buffers alone cost the top's worst path 4.2 ps, so the gap stays
-       open, guarded by the flat timing check.
-     - runs 52, 53, 55 and 56 (``runs/lane_boundary.rst``); ten worst
+       the outputs was not mended by the repair, stronger output buffers
+       alone cost the top's worst path 4.2 ps, and a tighter output
+       budget left the lane short and the top no better, so the gap
+       stays open (up to 4.2 ps in run 54), guarded by the flat timing
+       check.
+     - runs 52, 53 and 55 to 58 (``runs/lane_boundary.rst``); ten worst
        paths before (run 43, ``runs/top_worst_path.rst``) and after (run
        54)
    * - 2
