@@ -36,9 +36,10 @@ Coefficient port
 
 A beat moves in a cycle where ``coef_valid`` and ``coef_ready`` are both high.
 The sender holds ``coef_data`` while ``coef_valid`` is high and
-``coef_ready`` low. ``coef_ready`` may fall without a beat. A block is four
-descriptor beats followed by the coefficient beats of its candidates, in
-candidate order, with nothing between blocks.
+``coef_ready`` low. ``coef_ready`` may fall without a beat. The sender may
+drop ``coef_valid`` without a beat. A block is four descriptor beats
+followed by the coefficient beats of its candidates, in candidate order,
+with nothing between blocks.
 
 Descriptor
 ~~~~~~~~~~
@@ -62,8 +63,9 @@ Beat    Bits       Field         Meaning
 ======  =========  ============  ==============================================
 
 Reserved bits are ignored. A reserved code is processed as the nearest
-defined one and sets ``STATUS.DESC_ERR``: SIZE 3 runs as 16x16, SKIP_CTX 13
-to 15 as 12 and DC_CTX 3 as 2. The block then has 16x16 length and its
+defined one and sets ``STATUS.DESC_ERR`` within two ``core_clk`` cycles of
+descriptor beat 0: SIZE 3 runs as 16x16, SKIP_CTX 13 to 15 as 12 and
+DC_CTX 3 as 2. The block then has 16x16 length and its
 record is formed normally.
 
 Coefficient beats
@@ -95,8 +97,8 @@ Bits       Field   Meaning
 With ``dec_ready`` high, a block's record is valid at most 21 cycles after
 the block's last bank read. With ``coef_valid`` and ``dec_ready`` held high,
 eight 16x16 candidates take 768 cycles a block with three lanes (516 with
-four), and ``coef_ready`` is low for part of each block while both banks
-are full.
+four), and, with three lanes, ``coef_ready`` is low for part of each block
+while both banks are full.
 
 Register port
 -------------
@@ -121,8 +123,9 @@ table read.
 While the core is in reset a core access ends with ``cfg_ack``, read data 0
 and no effect, and sets ``PORT_STATUS.REFUSED``. An unmapped address reads
 0 and ignores writes, and unused register bits read 0. The core-in-reset
-flag reaches the port at most 19 ns after ``core_rst_n`` falls. An access
-still open then ends refused. One acknowledged before then completed
+flag reaches the port at most 19 ns after ``core_rst_n`` falls and clears
+at most 19 ns after it rises. An access still open then ends refused at the
+next ``cfg_clk`` edge. One acknowledged before then completed
 normally, but the reset may undo its effect (CTRL, for example).
 
 =============  ===========  ====  ===============================================================
@@ -146,8 +149,9 @@ with 0 above. Addresses inside these ranges that name no cost (for example
 
 BUSY is 1 while a block is anywhere past the ingress (a pass started or due,
 a result in the decision pipeline, or a record queued) and while the ingress
-holds part of a block. The engine is running while ``ENABLE`` or ``BUSY`` is
-1.
+holds part of a block. BUSY rises at the ``core_clk`` edge that takes a
+block's first beat and falls at the edge that takes the last record. The
+engine is running while ``ENABLE`` or ``BUSY`` is 1.
 
 Clearing ``ENABLE`` drops ``coef_ready`` from the next cycle. Blocks that are
 complete in a bank are still processed and their records sent. A block that
@@ -173,8 +177,10 @@ TABLE_DATA read while the engine is stopped      6          7                   
 ===============================================  =========  ====================  ====================
 
 "After a core access" is a request raised in the cycle after ``cfg_req``
-fell from a core access, the earliest that the host can raise it. "After a
-port reset" is a request raised in the cycle after the first ``cfg_clk``
+fell from a core access, the earliest that the host can raise it. A request
+raised later, or after a refused access, gets the port-idle count. A window
+read while the engine runs takes the second row's count. "After a port
+reset" is a request raised in the cycle after the first ``cfg_clk``
 edge after ``cfg_rst_n`` rises.
 
 The counts do not depend on the clock phase. For a register read to an idle
@@ -192,7 +198,8 @@ between 13 and 14 ns and is taken at edge 4.
 
 The port waits for the acknowledge of a core access to fall before it takes
 the next request, which costs one cycle when the host raises ``cfg_req`` in
-the cycle after it fell. A register-port reset leaves the port in that same
+the cycle after it fell. A core reset between the two accesses can remove
+that cycle. A register-port reset leaves the port in that same
 wait with its acknowledge synchronizer set. Counting from the first
 ``cfg_clk`` edge after ``cfg_rst_n`` rises as edge 1, the domain's reset is
 released at edge 4 and the port takes a request at edge 8, six edges later
@@ -210,9 +217,9 @@ words 0 to 63, so ``POINTER[7]`` is ignored there.
 * A write with ``POINTER[0] = 0`` is held in every lane as the low half of
   the next word. A write with ``POINTER[0] = 1`` writes the held low half
   and the data as one 64-bit word into that table in every lane at once.
-  The held half has no reset, so neither a core reset nor a TABLE_PTR
-  write changes it, and a high-half write with no low-half write since
-  power-up writes an undefined low half.
+  The held half has no reset, so neither a core reset, a TABLE_PTR
+  write nor a read changes it, and a high-half write with no low-half
+  write since power-up writes an undefined low half.
 * A read returns the addressed half of the word from the lane that ``LANE``
   selects, or 0 when ``LANE`` names no lane (3 in a three-lane block).
 * Every window access, read or write, then adds 1 to ``POINTER`` (modulo

@@ -377,7 +377,9 @@ because they have no reset. The register
 port answers every core access with ``cfg_ack`` and no effect while the core
 is in reset, sets ``PORT_STATUS.REFUSED``, and ends an access already
 outstanding the same way. The access may have taken effect in the core
-before the reset, so firmware repeats it.
+before the reset, so firmware repeats it. For a ``TABLE_DATA`` access it
+writes ``TABLE_PTR`` again and repeats the load from the low half of that
+word.
 
 A register-port reset alone. The core keeps running. An access that the
 core side has already seen completes in the core and its acknowledge is

@@ -58,7 +58,7 @@ source names another run.
 | Starting utilization | 54% | 54.6% (lanes counted by their contents) | `scripts/check_floorplan.tcl`, run 16 |
 | Aspect | 4:1 | 4.0 | `flow/linnet_txs/config.mk` |
 | Signal layers | M1 to M7 | M2 to M7, lane M2 to M5; no top wire over a lane | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 25% | 11.2% of 67,079 cells over all levels (fillers and taps included) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 25% | 11.2% of 67,079 cells over all levels (taps, end caps and fillers left out) | `scripts/check_floorplan.tcl` |
 | Throughput, eight 16x16 candidates | 768 cycles with three lanes | 768 cycles (516 with four lanes) | bench `workload`; `scripts/check_four_lanes.sh` |
 | Bank read to both sums | 13 cycles | 12 | `scripts/check_latency.sh` |
 | Last bank read to record | 21 cycles | 20 | `scripts/check_latency.sh` |
